@@ -50,14 +50,28 @@ proc link_flops {net flops} {
   return $net
 }
 
-# Pass a chain through one of a tile's own chains: its scan input leaves the
-# constant that the netlist gave it, and its scan output carries on
-proc link_tile_chain {net tile index} {
-  set input [$tile findITerm "scan_in\[$index\]"]
-  set old [$input getNet]
-  $input disconnect
-  $input connect $net
-  scan_remove_unread_tie $old
+# Return the port that drives a net through buffers, or nothing
+proc port_behind {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Return the net on a tile's scan output, made if the netlist left it open
+proc tile_scan_output_net {tile index} {
   set output [$tile findITerm "scan_out\[$index\]"]
   set net [$output getNet]
   if {$net eq "NULL"} {
@@ -84,14 +98,13 @@ proc end_off_synchronizer {flops} {
 
 # Stitch the engine's chains by location. The configuration clock's flops
 # form a chain of their own on scan port $cfg_chain, so that no chain changes
-# clock. The compute clock's scan flops are cut into as many strips as the
-# other ports, west to east. Each compute chain runs from its scan input
-# through its tile chains of the lower row, down the west half of its strip
-# and up the east half, then through its tile chains of the upper row, to its
-# scan output. Chain k of the tiles in column c goes with compute chain
-# 8c + k; the last two tile chains go with the last two compute chains, since
-# there is one compute chain fewer than tile chain pairs.
-proc stitch_engine_chains {chains cfg_chain} {
+# clock. Every other port starts with the tile chains that the RTL joins to
+# it: chain k of a lower tile, then chain k of the upper tile in the same
+# column, pair 8c + k on the pair's port, with the pair left over behind the
+# last pair. The compute clock's scan flops are cut into as many strips as
+# those ports, west to east, and each chain carries on from its upper tile up
+# the west half of its strip and down the east half to its scan output.
+proc stitch_engine_chains {chains cfg_chain tile_chains} {
   set block [ord::get_db_block]
   set cfg_sinks [clock_sink_instances cfg_clk]
   set compute {}
@@ -114,7 +127,7 @@ proc stitch_engine_chains {chains cfg_chain} {
   scan_drive_output "scan_out\[$cfg_chain\]" $net
   set lengths [dict create $cfg_chain [llength $configuration]]
 
-  # Tile chains of each compute chain, lower row then upper row
+  # Find each compute port's end in the tiles, following the RTL's joins
   set ports {}
   for {set port 0} {$port < $chains} {incr port} {
     if {$port != $cfg_chain} {
@@ -122,22 +135,18 @@ proc stitch_engine_chains {chains cfg_chain} {
     }
   }
   set compute_chains [llength $ports]
-  for {set chain 0} {$chain < $compute_chains} {incr chain} {
-    set lower($chain) {}
-    set upper($chain) {}
-  }
-  for {set pair 0} {$pair < 32} {incr pair} {
-    set column [expr {$pair / 8}]
-    set index [expr {$pair % 8}]
-    set lower_tile [list [$block findInst u_tile[expr {2 * $column + 1}]] $index]
-    set upper_tile [list [$block findInst u_tile[expr {2 * $column}]] $index]
-    if {$pair < $compute_chains} {
-      lappend lower($pair) $lower_tile
-      lappend upper($pair) $upper_tile
-    } else {
-      lappend lower([expr {$compute_chains - 2}]) $lower_tile
-      lappend upper([expr {$compute_chains - 1}]) $upper_tile
+  for {set pair 0} {$pair < 4 * $tile_chains} {incr pair} {
+    set column [expr {$pair / $tile_chains}]
+    set index [expr {$pair % $tile_chains}]
+    set chain [expr {min($pair, $compute_chains - 1)}]
+    set port [lindex $ports $chain]
+    set upper [$block findInst u_tile[expr {2 * $column}]]
+    set lower [$block findInst u_tile[expr {2 * $column + 1}]]
+    set input [$lower findITerm "scan_in\[$index\]"]
+    if {$pair < $compute_chains && [port_behind [$input getNet]] ne "scan_in\[$port\]"} {
+      error "scan: [$lower getName]/scan_in\[$index\] is not on scan_in\[$port\] as the RTL joins it"
     }
+    set tile_end($chain) [tile_scan_output_net $upper $index]
   }
 
   # Compute chains
@@ -147,28 +156,21 @@ proc stitch_engine_chains {chains cfg_chain} {
     set last [expr {($chain + 1) * $count / $compute_chains - 1}]
     set strip [lrange $by_x $first $last]
     set half [expr {[llength $strip] / 2}]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+    set up [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
     set port [lindex $ports $chain]
 
-    set net [port_net "scan_in\[$port\]"]
-    foreach tile $lower($chain) {
-      set net [link_tile_chain $net {*}$tile]
-    }
-    set ordered [concat $down $up]
-    if {[llength $upper($chain)] == 0} {
-      set ordered [end_off_synchronizer $ordered]
-    }
-    set net [link_flops $net $ordered]
-    foreach tile $upper($chain) {
-      set net [link_tile_chain $net {*}$tile]
-    }
+    set net [link_flops $tile_end($chain) [end_off_synchronizer [concat $up $down]]]
     scan_drive_output "scan_out\[$port\]" $net
     dict set lengths $port [llength $strip]
   }
 
-  # Buffer each scan input, which had no load when the ports were buffered
+  # Buffer each scan input that had no load when the ports were buffered
   for {set port 0} {$port < $chains} {incr port} {
+    set loads [[$block findNet "scan_in\[$port\]"] getITerms]
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] eq $::input_port_buffer} {
+      continue
+    }
     insert_buffer -buffer_cell $::input_port_buffer -net [get_nets "scan_in\[$port\]"] \
       -buffer_name scan_input -net_name scan_input
   }

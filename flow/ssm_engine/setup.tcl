@@ -87,6 +87,7 @@ set route_adjustment_m6 0.10
 # the constraints name too
 set scan_chains 32
 set scan_cfg_chain 16
+set tile_scan_chains 8
 set scan_exclude {}
 set synchronizer_first_stage *.stage1*
 

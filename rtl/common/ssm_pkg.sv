@@ -42,6 +42,7 @@ package ssm_pkg;
   // Scan chains
   localparam int TILE_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = 32;
+  localparam int SCAN_CFG_CHAIN = 16;
 
   // Register map
   localparam int REG_ADDR_W = 4;

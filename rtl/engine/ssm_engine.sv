@@ -345,7 +345,30 @@ module ssm_engine
   logic [LANES-1:0]                  tile_carry_valid;
   logic [LANES-1:0]                  tile_prod_valid;
   logic [LANES-1:0][PROD_BUS_W-1:0]  tile_product;
-  logic [LANES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_unused;
+  logic [LANES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Join the tiles' chains. Each compute chain enters chain k of a lower tile
+  // and then chain k of the upper tile in the same column, and layout
+  // continues it through the top's own flops. The cfg_clk chain takes no
+  // tile, and the one pair left over follows the pair before it on the last
+  // port. Joining them here keeps the tiles' pins the same in RTL and layout.
+  for (genvar column = 0; column < LANES / 2; column++) begin : g_scan_column
+    for (genvar index = 0; index < TILE_SCAN_CHAINS; index++) begin : g_scan_pair
+      localparam int PAIR = column * TILE_SCAN_CHAINS + index;
+      localparam int PORT = PAIR < SCAN_CFG_CHAIN ? PAIR : PAIR + 1;
+
+      if (PORT < SCAN_CHAINS) begin : g_head
+        assign tile_scan_in[2*column+1][index] = scan_in[PORT];
+      end else begin : g_follow
+        assign tile_scan_in[2*column+1][index] = tile_scan_out[2*column][index-1];
+      end
+
+      assign tile_scan_in[2*column][index] = tile_scan_out[2*column+1][index];
+    end
+  end
 
   ssm_tile u_tile0 (
     .clk        (clk),
@@ -361,8 +384,8 @@ module ssm_engine
     .prod_data  (tile_product[0]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[0])
+    .scan_in    (tile_scan_in[0]),
+    .scan_out   (tile_scan_out[0])
   );
 
   ssm_tile u_tile1 (
@@ -379,8 +402,8 @@ module ssm_engine
     .prod_data  (tile_product[1]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[1])
+    .scan_in    (tile_scan_in[1]),
+    .scan_out   (tile_scan_out[1])
   );
 
   ssm_tile u_tile2 (
@@ -397,8 +420,8 @@ module ssm_engine
     .prod_data  (tile_product[2]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[2])
+    .scan_in    (tile_scan_in[2]),
+    .scan_out   (tile_scan_out[2])
   );
 
   ssm_tile u_tile3 (
@@ -415,8 +438,8 @@ module ssm_engine
     .prod_data  (tile_product[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[3])
+    .scan_in    (tile_scan_in[3]),
+    .scan_out   (tile_scan_out[3])
   );
 
   ssm_tile u_tile4 (
@@ -433,8 +456,8 @@ module ssm_engine
     .prod_data  (tile_product[4]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[4])
+    .scan_in    (tile_scan_in[4]),
+    .scan_out   (tile_scan_out[4])
   );
 
   ssm_tile u_tile5 (
@@ -451,8 +474,8 @@ module ssm_engine
     .prod_data  (tile_product[5]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[5])
+    .scan_in    (tile_scan_in[5]),
+    .scan_out   (tile_scan_out[5])
   );
 
   ssm_tile u_tile6 (
@@ -469,8 +492,8 @@ module ssm_engine
     .prod_data  (tile_product[6]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[6])
+    .scan_in    (tile_scan_in[6]),
+    .scan_out   (tile_scan_out[6])
   );
 
   ssm_tile u_tile7 (
@@ -487,8 +510,8 @@ module ssm_engine
     .prod_data  (tile_product[7]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    ('0),
-    .scan_out   (tile_scan_unused[7])
+    .scan_in    (tile_scan_in[7]),
+    .scan_out   (tile_scan_out[7])
   );
 
   // Tiles and sequencer agree on every pass, once a reset has acted

@@ -52,9 +52,11 @@ pdngen
 
 # Write the feed points of each rail: every M9 strap of the rail under each
 # of the rail's bumps. The bumps sit on a square grid of bump_pitch per rail,
-# VSS at the origin and VDD offset by half a pitch both ways. The points feed
-# the static drop analysis (one line per bump) and the sign-off settings
-# (one point per strap).
+# VSS at the origin and VDD offset by half a pitch both ways. A bump that
+# overhangs the die's edge or the notch still lands on the strap ends under
+# it, so it feeds them at the strap's end. The points feed the static drop
+# analysis (one line per bump) and the sign-off settings (one point per
+# strap).
 proc write_feed_points {file_base} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -72,14 +74,14 @@ proc write_feed_points {file_base} {
     }
     set vsrc [open $file_base.$net.vsrc w]
     set points {}
-    for {set x $offset} {$x < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + $::bump_pitch}]} {
-      for {set y $offset} {$y < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $::bump_pitch}]} {
+    for {set x $offset} {$x - $half < [ord::dbu_to_microns [$die xMax]]} {set x [expr {$x + $::bump_pitch}]} {
+      for {set y $offset} {$y - $half < [ord::dbu_to_microns [$die yMax]]} {set y [expr {$y + $::bump_pitch}]} {
         set under {}
         foreach strap $straps {
           lassign $strap x0 x1 y0 y1
           set center [expr {($x0 + $x1) / 2}]
-          if {abs($center - $x) <= $half && $y >= $y0 && $y <= $y1} {
-            lappend under [format {["M9", %.3f, %.3f]} $center $y]
+          if {abs($center - $x) <= $half && $y + $half >= $y0 && $y - $half <= $y1} {
+            lappend under [format {["M9", %.3f, %.3f]} $center [expr {min(max($y, $y0), $y1)}]]
           }
         }
         if {[llength $under]} {

@@ -46,7 +46,7 @@ tile-scan-shift: $(BUILD)/ssm_tile/6_final.odb $(SCAN_SHIFT_CELLS)
 
 # The top's chains run through the tiles, so both netlists are read
 engine-scan-shift: $(BUILD)/ssm_engine/6_final.odb $(BUILD)/ssm_tile/6_final.odb $(SCAN_SHIFT_CELLS)
-	$(call scan_shift,ssm_engine,$(BUILD)/ssm_engine/6_final.v $(BUILD)/ssm_tile/6_final.v,$(SCAN_SHIFT_BUILD)/ssm_engine,$(sort $(wildcard models/*.sv)))
+	$(call scan_shift,ssm_engine,$(BUILD)/ssm_engine/6_final.v $(BUILD)/ssm_tile/6_final.v,$(SCAN_SHIFT_BUILD)/ssm_engine,tests/scan_shift/scan_srams.sv)
 
 # Tile netlist with one chain link cut, which the test must fail
 SCAN_SHIFT_CASE := $(SCAN_SHIFT_BUILD)/cases/cut_link

@@ -18,6 +18,7 @@ CHECKS_BUILD := $(BUILD)/checks
 
 .PHONY: checks tile-slvt tile-slvt-final tile-eqcheck tile-eqcheck-final tile-eqcheck-place reset-x reset-x-rtl tile-reset-x-netlist
 .PHONY: check-cases case-slvt case-eqcheck case-reset-x checks-clean
+.PHONY: flat-timing port-clocks check-cases-layout case-flat-timing case-port-clocks
 
 checks: tile-slvt tile-eqcheck reset-x
 
@@ -90,6 +91,67 @@ tile-reset-x-netlist: $(RESET_X_NETLIST) $(CELL_MODELS)
 	$(RESET_X_SIM) -nospecify $(RESET_X_COMMON) $(if $(filter 1,$(RESET_X_ENGINE)),$(RESET_X_ENGINE_RTL)) \
 	  $< $(CELL_MODELS) $(RESET_X_TB) 2>&1 | tee $(CHECKS_BUILD)/reset_x/netlist.log
 
+# Flat timing of the engine with the tiles' netlists, from sign-off's layouts
+# and parasitics of both levels
+
+FLAT_TILE_DIR ?= $(BUILD)/signoff/ssm_tile
+FLAT_ENGINE_DIR ?= $(BUILD)/signoff/ssm_engine
+FLAT_INPUTS = $(foreach dir,$(FLAT_TILE_DIR) $(FLAT_ENGINE_DIR),$(dir)/layout/final.v $(foreach corner,SS TT FF,$(dir)/parasitics/$(corner).spef))
+FLAT_BUILD := $(BUILD)/flat_timing
+FLAT_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS TT FF,flat-timing-$(mode)-$(corner)))
+FLAT_PARALLEL ?= 3
+
+# $(1) mode, $(2) corner, $(3) output folder, $(4) constraints read after the mode's
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_EXTRA_SDC='$(4)' \
+  FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_ENGINE_DIR=$(FLAT_ENGINE_DIR) $(PNR) checks/flat_timing.tcl
+
+# $(1) check, $(2) output folder, $(3) command
+define flat_session
+	@mkdir -p $(2)
+	@$(3) > $(2)/session.log 2>&1; code=$$?; \
+	  grep -E '^$(1): (PASS|FAIL)' $(2)/session.log || tail -n 5 $(2)/session.log; exit $$code
+endef
+
+.PHONY: $(FLAT_SESSIONS)
+$(FLAT_SESSIONS): flat-timing-%: $(FLAT_INPUTS)
+	$(call flat_session,flat_timing,$(FLAT_BUILD)/$(subst -,_,$*),$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_BUILD)/$(subst -,_,$*)))
+
+# Run the six sessions, then gather their summary lines into one table
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*/summary.txt
+	@$(MAKE) --no-print-directory -k -j $(FLAT_PARALLEL) -f $(firstword $(MAKEFILE_LIST)) $(FLAT_SESSIONS); code=$$?; \
+	  for mode in func shift; do for corner in SS TT FF; do \
+	    cat $(FLAT_BUILD)/$${mode}_$$corner/summary.txt 2>/dev/null || echo "$$mode $$corner - - - - - - - FAIL"; \
+	  done; done | awk 'BEGIN { print "Worst slack in ps of the flat engine"; \
+	    printf "%-6s %-6s %8s %8s %11s %11s %12s %12s %11s  %s\n", "mode", "corner", "setup", "hold", \
+	      "tile setup", "tile hold", "carry setup", "carry hold", "loop setup", "result" } \
+	    { printf "%-6s %-6s %8s %8s %11s %11s %12s %12s %11s  %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7, $$8, $$9, $$10 }' \
+	  > $(FLAT_BUILD)/summary.txt; \
+	  cat $(FLAT_BUILD)/summary.txt; \
+	  test $$code -eq 0 && ! grep -q FAIL $(FLAT_BUILD)/summary.txt
+
+# Clock insertion at the port registers, in function mode
+
+PORT_CLOCKS_BUILD := $(BUILD)/port_clocks
+PORT_CLOCKS_SESSIONS := $(foreach corner,SS TT FF,port-clocks-$(corner))
+PORT_SKEW_LIMIT_PS ?= 50
+
+# $(1) corner, $(2) output folder, $(3) constraints read after the mode's
+port_clocks = FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_EXTRA_SDC='$(3)' PORT_SKEW_LIMIT_PS=$(PORT_SKEW_LIMIT_PS) \
+  FLAT_TILE_DIR=$(FLAT_TILE_DIR) FLAT_ENGINE_DIR=$(FLAT_ENGINE_DIR) $(PNR) checks/port_clocks.tcl
+
+.PHONY: $(PORT_CLOCKS_SESSIONS)
+$(PORT_CLOCKS_SESSIONS): port-clocks-%: $(FLAT_INPUTS)
+	$(call flat_session,port_clocks,$(PORT_CLOCKS_BUILD)/$*,$(call port_clocks,$*,$(PORT_CLOCKS_BUILD)/$*))
+
+port-clocks: $(FLAT_INPUTS)
+	@mkdir -p $(PORT_CLOCKS_BUILD) && rm -f $(PORT_CLOCKS_BUILD)/*/report.txt
+	@$(MAKE) --no-print-directory -k -j $(FLAT_PARALLEL) -f $(firstword $(MAKEFILE_LIST)) $(PORT_CLOCKS_SESSIONS); code=$$?; \
+	  for corner in SS TT FF; do \
+	    cat $(PORT_CLOCKS_BUILD)/$$corner/report.txt 2>/dev/null || echo "Corner $$corner has no report"; echo; \
+	  done > $(PORT_CLOCKS_BUILD)/report.txt; \
+	  echo "port_clocks: report in $(PORT_CLOCKS_BUILD)/report.txt"; exit $$code
+
 # Bad inputs, each of which its check must fail
 
 CASES_BUILD := $(CHECKS_BUILD)/cases
@@ -134,6 +196,27 @@ case-reset-x:
 	$(call expect_failure,reset_x,1,reset_x: FAIL res_valid,cd $(CASES_BUILD)/reset_x && $(SIM_TOOL) sim --top reset_x_tb -G ENGINE=1 \
 	  --timescale 1ns/1ps $(RESET_X_COMMON) $(RESET_X_ENGINE_RTL) $(sort $(wildcard rtl/tile/*.sv)) \
 	  $(CURDIR)/tests/models/icg_model.sv $(CURDIR)/$(RESET_X_TB))
+
+# Bad inputs of the checks on sign-off's layouts, which CI does not have
+LAYOUT_CASES := flat_timing_exception flat_timing_setup port_clocks
+
+check-cases-layout:
+	@mkdir -p $(CASES_BUILD) && rm -f $(foreach case,$(LAYOUT_CASES),$(CASES_BUILD)/$(case).result)
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) case-flat-timing case-port-clocks
+	@passed=$$(cat $(foreach case,$(LAYOUT_CASES),$(CASES_BUILD)/$(case).result) 2>/dev/null | grep -c pass); \
+	  echo "$$passed passed, $$(($(words $(LAYOUT_CASES)) - passed)) failed"; test $$passed -eq $(words $(LAYOUT_CASES))
+
+# Flat constraints with a false path on the carry loop of u_tile3, then with
+# a setup uncertainty that the tiles can't meet
+case-flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CASES_BUILD)
+	$(call expect_failure,flat_timing_exception,1,flat_timing: FAIL func SS exception,$(call flat_timing,func,SS,$(CASES_BUILD)/flat_timing_exception,tests/cases/flat_timing/carry_false_path.sdc))
+	$(call expect_failure,flat_timing_setup,1,flat_timing: FAIL func SS setup,$(call flat_timing,func,SS,$(CASES_BUILD)/flat_timing_setup,tests/cases/flat_timing/setup_margin.sdc))
+
+# A late clock at one register of the token inputs
+case-port-clocks: $(FLAT_INPUTS)
+	@mkdir -p $(CASES_BUILD)
+	$(call expect_failure,port_clocks,1,port_clocks: FAIL SS token inputs,$(call port_clocks,SS,$(CASES_BUILD)/port_clocks,tests/cases/port_clocks/late_token_register.sdc))
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD) $(BUILD)/ssm_tile/eqcheck $(BUILD)/ssm_tile/eqcheck_final

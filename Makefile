@@ -120,6 +120,10 @@ $(BUILD)/%.png: $(BUILD)/%.def
 	  openroad -no_splash -exit flow/common/picture.tcl > $(@:.png=.picture.log) 2>&1
 	@test -s $@
 
+# Small pictures for the run records
+runs/%_routed.png: $(BUILD)/%/6_final.png flow/common/scale_picture.py
+	klayout -zz -rd source=$< -rd target=$@ -rd width=800 -r flow/common/scale_picture.py
+
 # Floorplan and scan targets of a placed block, and the same check on a bad input
 .PHONY: tile-floorplan-check engine-floorplan-check case-floorplan-check
 tile-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
@@ -175,9 +179,11 @@ handoff: $(foreach block,$(HANDOFF_BLOCKS),$(block)-final $(block)-views)
 	done
 
 # Every level from this checkout to GDS, its whole sign-off run, then the
-# project's own checks; outside CI
+# project's own checks, flat timing among them, on sign-off's layouts;
+# outside CI
 .PHONY: signoff
 signoff: handoff
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
-	$(MAKE) tile-floorplan-check engine-floorplan-check tile-slvt-final tile-eqcheck-final tile-scan-shift reset-x check-cases case-floorplan-check case-scan-shift
+	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final tile-eqcheck-final tile-scan-shift engine-scan-shift \
+	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-scan-shift

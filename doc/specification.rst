@@ -237,7 +237,9 @@ The top's tree starts near the middle of the spine and reaches the eight tile cl
 Scan
 ~~~~
 
-Scan is full. Every flip-flop except the reset synchronizers' is on a chain. Plain flip-flops are swapped for scan flip-flops after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage. Each tile has eight chains, and the top joins them with its own flip-flops into 32 chains at the top-level ports, each of at most about 1,000 flip-flops. The scan ports are declared in the RTL with outputs tied low and are listed as inserted.
+Scan is full. Every flip-flop except the reset synchronizers' is on a chain. Plain flip-flops are swapped for scan flip-flops after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage. Each tile has eight chains, and the top joins them with its own flip-flops into 32 chains at the top-level ports, each of at most about 1,000 flip-flops.
+
+The tiles are hardened, so their scan pins must be wired the same way in the RTL and in the layout. The top's RTL therefore joins them: port ``scan_in[p]`` drives chain ``k`` of the lower tile in column ``c`` (lane ``2c+1``), whose output drives chain ``k`` of the upper tile (lane ``2c``), where ``8c + k`` is ``p`` below port 16 and ``p - 1`` above it. Port 16 carries the ``cfg_clk`` flip-flops alone, so that no chain changes clock, and the pair left over (column 3, chain 7) follows the pair of column 3, chain 6 on port 31. Layout continues each chain from its upper tile through the top's own flip-flops to ``scan_out[p]``. The top's scan outputs are tied low in the RTL and listed as inserted.
 
 Floorplan
 ---------
@@ -280,7 +282,9 @@ The lane sums therefore flow west along the spine to the partial macro, and the 
 
 Token pins lie along the notch's lower edge in lane order. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps.
 
-The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%. The RTL's top logic is larger than planned (about 21,000 cells synthesized against 14,000), but the macros and tile columns still leave more rows than it fills, and the figure stands below the target (see the run table).
+The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 39.3% after routing (run E5). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing then failed in the spine (run E6). The target is kept open in the pending list with this cause.
+
+The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it.
 
 Targets
 -------
@@ -314,3 +318,34 @@ Targets
      - a chunk's results leave at most 24 cycles after its buffer read
    * - throughput
      - 32 state-token updates a cycle after the first block's fill (``FIGURE updates_per_cycle``)
+   * - flat timing
+     - setup and hold slack at least 0 in both modes at every corner, with the tiles' netlists and parasitics, and no exception on a path inside a tile
+   * - clock at port registers
+     - in flat timing, at most 50 ps of skew among the registers of each port group and among the tiles' edge registers, and at most 50 ps between the mean insertion of the tiles' edge registers and of the top's registers across the tile edge
+
+The 50 ps bound on port register skew keeps the token and result budgets, which count from the mean clock arrival, within 50 ps of every register that they reach, and it is a little more than the spread of the tiles' insertion delay in one tree (18 ps) and of a leaf level of the top's tree.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section. Both levels have reached GDS and a whole sign-off run at this RTL, with flat timing and the project's own checks (runs T4, E5 and E7). After the freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit and in the run record that follows it.
+
+The outlines at the freeze, which the limits take over:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width
+     - Height
+     - Die area
+   * - ``ssm_tile``
+     - 43.200 um
+     - 61.560 um
+     - 2,659.4 um2
+   * - ``ssm_engine``
+     - 396.144 um, less a notch of 158.436 um from x = 237.708 um
+     - 161.460 um, less a notch of 64.530 um from y = 96.930 um
+     - 53,737.5 um2 (63,961.4 um2 bounding box)
+
+The tile's outline gives 58% at its core (62% with the taps and repair buffers after routing). The top's utilization target of 52% would need about 2,950 um2 fewer rows, which the spine's routing does not allow, as derived above.

@@ -83,3 +83,47 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0 beyond stock
      - 63,961 um2 bounding box, 31,053 cells
      - engine-03.rst
+   * - E5
+     - ssm_engine
+     - 999a9e5
+     - GDS, whole sign-off, levels failed (tile run older than the package file)
+     - +158.3 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0 beyond stock
+     - 53,738 um2, 30,055 cells
+     - engine-04.rst
+   * - T4
+     - ssm_tile
+     - 999a9e5
+     - whole sign-off on the T2 layout, PASS
+     - +43.6 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 2,659 um2, 9,867 cells
+     - engine-04.rst
+   * - T3, E6
+     - both
+     - trial branch
+     - tile 37.80 x 70.47 um to GDS, top to global route
+     - tile +19.2 (flow), top +107 after the tree (flow)
+     - 0
+     - top +10.8 (flow)
+     - failed, 1,350 nets over 794 tracks
+     - not run
+     - top 50,747 um2
+     - engine-05.rst
+   * - E7
+     - ssm_engine
+     - 999a9e5
+     - whole sign-off on the E5 layout, SIGNOFF PASS, flat timing passed
+     - +158.3 (sign-off), +43.4 flat
+     - 0
+     - +10.6 (sign-off and flat)
+     - 0
+     - 0 beyond stock
+     - 53,738 um2, 30,055 cells
+     - engine-04.rst

@@ -173,6 +173,7 @@ module ssm_engine_tb;
 
   // Register port state shared with the token driver
   bit write_window = 1'b0;
+  bit free_order = 1'b0;
   bit first_pending = 1'b0;
   bit control_in_flight = 1'b0;
   bit cfg_busy = 1'b0;
@@ -793,8 +794,9 @@ module ssm_engine_tb;
     value = 0;
     done = 1'b0;
 
-    // Keep block starts out of a write that they would sample, from the moment it is asked for
-    reaches_blocks = write && model.write_reaches_blocks(addr, data);
+    // Keep block starts out of a write that they would sample, from the moment it is asked for, unless the
+    // test lets them in
+    reaches_blocks = write && !free_order && model.write_reaches_blocks(addr, data);
     if (reaches_blocks)
       write_window = 1'b1;
     cfg_tick();
@@ -1785,6 +1787,30 @@ module ssm_engine_tb;
     send(8);
     drain();
     quiet_stream();
+
+    // A block that starts while CHAN_BASE is written may see the write or not. On channels that hold no state
+    // both orders give the same results, so the model takes either. A block that started between two
+    // performances of one write would send the next block to the same channel, from a state that is not zero.
+    // This part stays last, because afterwards the model may place those states on other channels than the
+    // engine does.
+    note("sequence: a block started in every other cycle of a CHAN_BASE write");
+    reg_write(ADDR_CHAN_COUNT, 2);
+    for (int offset = 0; offset <= 30; offset += 2) begin
+      base = 64 + 2 * offset;
+      if (channel_has_state(base) || channel_has_state(base + 2) || channel_has_state(base + 3))
+        fail($sformatf("channels %0d to %0d hold state before the write", base, base + 3));
+      reg_write(ADDR_CHAN_BASE, base);
+      free_order = 1'b1;
+      start_write(ADDR_CHAN_BASE, base + 2);
+      while (!cfg_req)
+        tick();
+      ticks(offset);
+      send(1);
+      wait_port_free();
+      free_order = 1'b0;
+      send(1);
+      drain();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1937,6 +1963,16 @@ module ssm_engine_tb;
                    rounded_ties_down - ties_down, rounded_ties_up - ties_up, rounded_carries - carries));
     if (rounded_ties_down - ties_down < 10 || rounded_ties_up - ties_up < 10 || rounded_carries - carries < 4)
       fail("the rounding stimulus hit too few ties or carries");
+
+    // Exact zeros, which round to +0 in every token
+    note("extremes: coefficients 0, every result exactly zero");
+    data_mode = DATA_FULL;
+    full_decay = 1020;
+    full_input = 2047;
+    mixed_coef = 1'b0;
+    full_coef = 0;
+    send(1);
+    drain();
 
     // Decays above the promise wrap the state, and the model wraps alike
     note("extremes: decay 1023, the state wraps");

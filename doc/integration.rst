@@ -81,9 +81,23 @@ The budgets count from the mean clock arrival at the engine's registers, so the 
 Scan
 ----
 
-The engine has full scan with 32 chains between ``scan_in[k]`` and ``scan_out[k]``. Hold ``test_mode`` high for the whole test and ``scan_en`` high to shift at 100 MHz on both clocks. ``test_mode`` also takes the reset synchronizers out of the path, so that the resets act directly from their pins. Each tile has eight chains of 201 or 202 flip-flops. ASAP7's scan flip-flop has an inverting output, so a chain inverts once for each of its flip-flops. The scan shift simulation (``make tile-scan-shift``) lists the length and polarity of every chain.
+The engine has full scan with 32 chains between ``scan_in[k]`` and ``scan_out[k]``. Hold ``test_mode`` high for the whole test and ``scan_en`` high to shift at 100 MHz on both clocks. ``test_mode`` also takes the reset synchronizers out of the path, so that the resets act directly from their pins. ASAP7's scan flip-flop has an inverting output, so a chain inverts once for each of its flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - the 42 ``cfg_clk`` flip-flops of the register port, shifted on ``cfg_clk``
+   * - every other port ``p``
+     - chain ``k`` of the lower tile in column ``c``, then chain ``k`` of the upper tile, where ``8c + k`` is ``p`` below 16 and ``p - 1`` above it, then about 229 of the top's own flip-flops
+   * - ``scan_in[31]``, ``scan_out[31]``
+     - column 3's chains 6 and 7 in both tiles, and none of the top's flip-flops
+
+Each tile has eight chains of 201 or 202 flip-flops, so the chains are 42 flip-flops on port 16, 633 or so on the others and 808 on port 31. The scan shift simulations (``make tile-scan-shift``, ``make engine-scan-shift``) list the length and polarity of every chain.
 
 Power
 -----
 
-The engine's supply mesh is on M8 and M9. Feed it from the bumps above the M9 straps. The static drop inside the engine is held to 2% of the supply, and inside each tile to 1%, so your own grid may take up to the rest of the 3% for each rail. Every SRAM counts 2 mW for that analysis.
+The engine's supply mesh is on M8 and M9. Feed it from the bumps above the M9 straps. The drop figures assume bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes, including the bumps that overhang the south edge and the notch. A different bump map needs the drop to be analysed again. The static drop inside the engine is held to 2% of the supply, and inside each tile to 1%, so your own grid may take up to the rest of the 3% for each rail. Every SRAM counts 2 mW for that analysis.

@@ -18,7 +18,7 @@ buffer_ports -outputs
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Stitch the chains by location, through the tiles' own chains
-stitch_engine_chains $scan_chains $scan_cfg_chain $tile_scan_chains
+stitch_engine_chains $scan_chains $scan_cfg_chain $tile_scan_chains $tile_scan_chain_length
 
 # Repair slew, load and fanout, the scan enable's tree among them
 estimate_parasitics -placement

@@ -84,6 +84,9 @@ proc tile_scan_output_net {tile index} {
 # Move the first stages of synchronizers off the end of a chain, so that no
 # chain's scan output is driven by a flop that may be metastable
 proc end_off_synchronizer {flops} {
+  if {[llength $flops] == 0} {
+    return $flops
+  }
   set last [lindex $flops end]
   if {![string match $::synchronizer_first_stage [[lindex $last 0] getName]]} {
     return $flops
@@ -104,7 +107,8 @@ proc end_off_synchronizer {flops} {
 # last pair. The compute clock's scan flops are cut into as many strips as
 # those ports, west to east, and each chain carries on from its upper tile up
 # the west half of its strip and down the east half to its scan output.
-proc stitch_engine_chains {chains cfg_chain tile_chains} {
+# tile_chain_length is the flop count of one tile chain.
+proc stitch_engine_chains {chains cfg_chain tile_chains tile_chain_length} {
   set block [ord::get_db_block]
   set cfg_sinks [clock_sink_instances cfg_clk]
   set compute {}
@@ -147,13 +151,30 @@ proc stitch_engine_chains {chains cfg_chain tile_chains} {
       error "scan: [$lower getName]/scan_in\[$index\] is not on scan_in\[$port\] as the RTL joins it"
     }
     set tile_end($chain) [tile_scan_output_net $upper $index]
+    dict incr tile_flops $chain [expr {2 * $tile_chain_length}]
+  }
+
+  # Share the top's flops so that the chains come out about equally long:
+  # a chain that carries two tile pairs takes fewer of them, or none
+  set total [expr {$count + [tcl::mathop::+ {*}[dict values $tile_flops]]}]
+  set even [expr {double($total) / $compute_chains}]
+  set wanted {}
+  for {set chain 0} {$chain < $compute_chains} {incr chain} {
+    lappend wanted [expr {max(0.0, $even - [dict get $tile_flops $chain])}]
+  }
+  set scale [expr {$count / [tcl::mathop::+ {*}$wanted]}]
+  set bounds [list 0]
+  set sum 0.0
+  foreach share $wanted {
+    set sum [expr {$sum + $share * $scale}]
+    lappend bounds [expr {min($count, int(round($sum)))}]
   }
 
   # Compute chains
   set by_x [lsort -integer -index 1 $compute]
   for {set chain 0} {$chain < $compute_chains} {incr chain} {
-    set first [expr {$chain * $count / $compute_chains}]
-    set last [expr {($chain + 1) * $count / $compute_chains - 1}]
+    set first [lindex $bounds $chain]
+    set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
     set strip [lrange $by_x $first $last]
     set half [expr {[llength $strip] / 2}]
     set up [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]

@@ -88,6 +88,9 @@ set route_adjustment_m6 0.10
 set scan_chains 32
 set scan_cfg_chain 16
 set tile_scan_chains 8
+
+# Flops in one of the tile's chains (1,613 in eight), to balance the chains
+set tile_scan_chain_length 202
 set scan_exclude {}
 set synchronizer_first_stage *.stage1*
 

@@ -185,5 +185,5 @@ handoff: $(foreach block,$(HANDOFF_BLOCKS),$(block)-final $(block)-views)
 signoff: handoff
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
-	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final tile-eqcheck-final tile-scan-shift engine-scan-shift \
+	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-eqcheck-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-scan-shift

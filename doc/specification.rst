@@ -282,7 +282,7 @@ The lane sums therefore flow west along the spine to the partial macro, and the 
 
 Token pins lie along the notch's lower edge in lane order. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps.
 
-The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 39.3% after routing (run E5). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing then failed in the spine (run E6). The target is kept open in the pending list with this cause.
+The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 39.5% after routing (run E8). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing then failed in the spine (run E6). The target is kept open in the pending list with this cause.
 
 The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it.
 
@@ -328,7 +328,7 @@ The 50 ps bound on port register skew keeps the token and result budgets, which 
 RTL freeze
 ----------
 
-The RTL is frozen as of the commit that adds this section. Both levels have reached GDS and a whole sign-off run at this RTL, with flat timing and the project's own checks (runs T4, E5 and E7). After the freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit and in the run record that follows it.
+The RTL is frozen as of the commit that adds this section. Both levels have reached GDS and a whole sign-off run at this RTL, with flat timing and the project's own checks (runs T5 and E8). After the freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit and in the run record that follows it.
 
 The outlines at the freeze, which the limits take over:
 

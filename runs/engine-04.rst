@@ -42,4 +42,39 @@ The whole run on E5 passed every check but ``levels``, because the tile's own ru
 
 Flat timing with both levels' netlists and sign-off's parasitics passed in both modes at every corner: setup +43.4 ps at SS, inside tiles 4, 6 and 7 (the tile alone gives +43.6 ps), hold +10.6 ps at FF, carry loop +62.2 ps. The clock at the port registers passed at every corner, the widest skew being 19.3 ps among the top's registers at the tile edge at SS. The scan shift simulation of the routed top passed through all 32 chains with capture.
 
-Still open: the top's utilization (35.4% at placement against 52%, see E6), and the chain on port 31, which carries two tile pairs and 222 of the top's flops, 1,030 in all. Not run on E7: the flow's own ECO stage, which had nothing to repair.
+E7 left the chain on port 31 at 1,030 flip-flops, because it carries two tile pairs as well as its share of the top's flops. The stitching now shares the top's flops so that the chains come out about equally long, which leaves port 31 with its four tile chains alone (808) and the others at 631 to 634. The bench also gained two checks (see the verification notes), so the tile's whole run was repeated once more (T5, PASS) and the top was rebuilt from placement and signed off again (run E8):
+
+.. code-block:: text
+
+   figures: setup_slack_ns=0.16729 hold_slack_ns=0.008121 power_mw=106.49 cell_area_um2=4749.9
+   SIGNOFF PASS ssm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E7
+     - E8
+   * - setup slack, SS (sign-off)
+     - +158.3 ps
+     - +167.3 ps
+   * - hold slack, FF (sign-off)
+     - +10.6 ps
+     - +8.1 ps
+   * - flat setup, SS, and hold, FF
+     - +43.4 ps, +10.6 ps
+     - +43.4 ps, +8.1 ps
+   * - worst static drop
+     - VDD 1.52%
+     - VDD 1.50%, VSS 1.26%
+   * - longest scan chain
+     - 1,030
+     - 808
+   * - widest port register skew, flat
+     - 19.3 ps
+     - 30.0 ps (top's registers at the tile edge, FF)
+   * - cells of the top, hold buffers
+     - 30,055, 4,639
+     - 30,284, 4,853
+
+On E8, flat timing, port clocks, both scan shift simulations (65 of 65 checks at the top), the reset simulation, the SLVT shares (tile 7.8%, top 2.6%), the tile's equivalence and every bad input passed. The floorplan check fails only the top's utilization (35.4% against 52%, see E6), which stays open. Not run: the flow's own ECO stage, which had nothing to repair. About one cell in six of the top is a hold buffer, most of them on the token inputs, whose least delay is 0 against the registers' mean clock arrival. They cost area and power but no check.

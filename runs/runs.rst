@@ -127,3 +127,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0 beyond stock
      - 53,738 um2, 30,055 cells
      - engine-04.rst
+   * - T5
+     - ssm_tile
+     - a8cac2b
+     - whole sign-off on the T2 layout with the new bench, PASS
+     - +43.6 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 2,659 um2, 9,867 cells
+     - engine-04.rst
+   * - E8
+     - ssm_engine
+     - a8cac2b
+     - GDS with chains balanced, whole sign-off, SIGNOFF PASS, flat timing and own checks passed
+     - +167.3 (sign-off), +43.4 flat
+     - 0
+     - +8.1 (sign-off and flat)
+     - 0
+     - 0 beyond stock
+     - 53,738 um2, 30,284 cells
+     - engine-04.rst

@@ -16,7 +16,7 @@ endif
 
 CHECKS_BUILD := $(BUILD)/checks
 
-.PHONY: checks tile-slvt tile-slvt-final tile-eqcheck tile-eqcheck-final tile-eqcheck-place reset-x reset-x-rtl tile-reset-x-netlist
+.PHONY: checks tile-slvt tile-slvt-final engine-slvt-final tile-eqcheck tile-eqcheck-final tile-eqcheck-place reset-x reset-x-rtl tile-reset-x-netlist
 .PHONY: check-cases case-slvt case-eqcheck case-reset-x checks-clean
 .PHONY: flat-timing port-clocks check-cases-layout case-flat-timing case-port-clocks
 
@@ -31,6 +31,10 @@ tile-slvt: $(BUILD)/ssm_tile/1_synth.v
 
 tile-slvt-final: $(BUILD)/ssm_tile/6_final.odb
 	python3 checks/slvt_share.py $(BUILD)/ssm_tile/6_final.def --limit $(SLVT_LIMIT)
+
+# The top's own cells; the tiles and SRAMs count at their own level
+engine-slvt-final: $(BUILD)/ssm_engine/6_final.odb
+	python3 checks/slvt_share.py $(BUILD)/ssm_engine/6_final.def --limit $(SLVT_LIMIT)
 
 # Equivalence of the tile netlist with its RTL
 

@@ -78,3 +78,12 @@ E7 left the chain on port 31 at 1,030 flip-flops, because it carries two tile pa
      - 30,284, 4,853
 
 On E8, flat timing, port clocks, both scan shift simulations (65 of 65 checks at the top), the reset simulation, the SLVT shares (tile 7.8%, top 2.6%), the tile's equivalence and every bad input passed. The floorplan check fails only the top's utilization (35.4% against 52%, see E6), which stays open. Not run: the flow's own ECO stage, which had nothing to repair. About one cell in six of the top is a hold buffer, most of them on the token inputs, whose least delay is 0 against the registers' mean clock arrival. They cost area and power but no check.
+
+Run S1 then ran ``make signoff`` on a clean checkout of the same sources, with an empty build folder, in 31 minutes at eight threads. It rebuilt both levels from the RTL, gave the same figures as T5 and E8, and ended as expected with the floorplan check's one failure:
+
+.. code-block:: text
+
+   SIGNOFF PASS ssm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS ssm_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FAIL utilization 35.4% (cells 4265 um2 over rows 12037 less keep-outs 0 um2), target 52.0% +- 4.0
+   make: *** [Makefile:188: signoff] Error 2

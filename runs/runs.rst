@@ -149,3 +149,14 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0 beyond stock
      - 53,738 um2, 30,284 cells
      - engine-04.rst
+   * - S1
+     - both
+     - 6f865a1
+     - make signoff on a clean checkout: both levels to GDS, SIGNOFF PASS at both, own checks (utilization failed)
+     - tile +43.6, top +167.3 (sign-off), +43.4 flat
+     - 0
+     - tile +8.3, top +8.1 (sign-off and flat)
+     - 0
+     - 0 beyond stock
+     - as T5 and E8
+     - engine-04.rst

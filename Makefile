@@ -125,7 +125,7 @@ runs/%_routed.png: $(BUILD)/%/6_final.png flow/common/scale_picture.py
 	klayout -zz -rd source=$< -rd target=$@ -rd width=800 -r flow/common/scale_picture.py
 
 # Floorplan and scan targets of a placed block, and the same check on a bad input
-.PHONY: tile-floorplan-check engine-floorplan-check case-floorplan-check
+.PHONY: tile-floorplan-check engine-floorplan-check case-floorplan-check case-floorplan-channel
 tile-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
 	python3 checks/floorplan_check.py --block ssm_tile --def $(BUILD)/ssm_tile/3_place.def --setup flow/ssm_tile/setup.tcl
 
@@ -143,6 +143,19 @@ case-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
 	  echo "case-floorplan-check: PASS, the check failed as it should"; \
 	else \
 	  cat $(BUILD)/cases/floorplan/check.log; echo "case-floorplan-check: FAIL, the check failed for another reason"; exit 1; fi
+
+# The top's placement with one SRAM moved, which must fail the channel rule
+case-floorplan-channel: $(BUILD)/ssm_engine/3_place.odb
+	@mkdir -p $(BUILD)/cases/floorplan
+	sed -f tests/cases/floorplan/wide_channel.sed $(BUILD)/ssm_engine/3_place.def > $(BUILD)/cases/floorplan/engine_3_place.def
+	! cmp -s $(BUILD)/ssm_engine/3_place.def $(BUILD)/cases/floorplan/engine_3_place.def
+	@if python3 checks/floorplan_check.py --block ssm_engine --def $(BUILD)/cases/floorplan/engine_3_place.def \
+	    --setup flow/ssm_engine/setup.tcl --lef $(BUILD)/ssm_tile/views/ssm_tile.lef > $(BUILD)/cases/floorplan/channel.log; then \
+	  echo "case-floorplan-channel: FAIL, the check passed a 13.55 um channel"; exit 1; \
+	elif grep -q "plain channels wider than 12.0 um: u_chunk_a0.u_macro/u_chunk_b0.u_macro" $(BUILD)/cases/floorplan/channel.log; then \
+	  echo "case-floorplan-channel: PASS, the check failed as it should"; \
+	else \
+	  cat $(BUILD)/cases/floorplan/channel.log; echo "case-floorplan-channel: FAIL, the check failed for another reason"; exit 1; fi
 
 # Continuous integration: function at both levels, the tile through
 # placement with equivalence, early sign-off of both levels, own checks
@@ -186,4 +199,4 @@ signoff: handoff
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-eqcheck-final tile-scan-shift engine-scan-shift \
-	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-scan-shift
+	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-channel case-scan-shift

@@ -39,7 +39,7 @@ Own simulations
 
 ``make reset-x`` runs a four-state simulation from an unknown start, holds both resets for their minimum of 40 ns and checks that ``tok_ready``, ``res_valid`` and ``cfg_ack`` (and the tile's ``prod_valid`` and ``carry_valid``) are never unknown after the synchronizers release, on the RTL and on the tile's synthesized netlist. ``make tile-scan-shift`` shifts a walking one and a pseudo-random load through each of the tile's eight chains of the routed netlist and checks length, polarity and one capture cycle. ``make engine-scan-shift`` does the same through the top's 32 chains, with the routed top and tile netlists together. For it the SRAMs are modelled as starting from zero and keeping their last read data (``tests/scan_shift/scan_srams.sv``), because a memory's read data is unknown after shift and a tester masks the registers that capture it. The check then demands known bits from every register after capture.
 
-Flat timing (``make flat-timing``) times the top with both levels' routed netlists and sign-off's parasitics for each corner, each tile copy annotated by its path, in both modes at every corner. It fails on negative setup or hold slack, on a net without parasitics and on any exception that names a pin or cell inside a tile, and it reports the tiles' paths and the carry loop apart. ``make port-clocks`` reports the clock insertion and skew at the token, result and register port registers and at the registers on both sides of the tile edges, against the 50 ps bound of the specification. Both read the output of a whole sign-off run, so they run under ``make signoff`` and not in CI. The port budgets count from the mean clock arrival at the registers, and in flat timing that mean takes in the tiles' registers too. It lies about 8 ps earlier than the top's own mean, so the flat port paths are judged against budgets 8 ps earlier than in sign-off. Paths between registers are not affected. Each check fails on its bad input in ``tests/cases`` (``make check-cases``, ``make check-cases-layout``, ``make case-scan-shift``, ``make case-floorplan-check``).
+Flat timing (``make flat-timing``) times the top with both levels' routed netlists and sign-off's parasitics for each corner, each tile copy annotated by its path, in both modes at every corner. It fails on negative setup or hold slack, on a net without parasitics and on any exception that names a pin or cell inside a tile, and it reports the tiles' paths and the carry loop apart. ``make port-clocks`` reports the clock insertion and skew at the token, result and register port registers and at the registers on both sides of the tile edges, against the 50 ps bound of the specification. Both read the output of a whole sign-off run, so they run under ``make signoff`` and not in CI. The port budgets count from the mean clock arrival at the registers, and in flat timing that mean takes in the tiles' registers too. It lies about 8 ps earlier than the top's own mean, so the flat port paths are judged against budgets 8 ps earlier than in sign-off. Paths between registers are not affected. Each check fails on its bad input in ``tests/cases`` (``make check-cases``, ``make check-cases-layout``, ``make case-scan-shift``, ``make case-floorplan-check``, ``make case-floorplan-channel``). The top's own placement fails the floorplan check on its utilization, and the channel case moves one SRAM so that a channel is too narrow for rows and too wide to be plain.
 
 Surviving mutants and known weaknesses
 --------------------------------------

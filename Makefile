@@ -170,7 +170,7 @@ ci-function:
 	$(SIGNOFF) run signoff/ssm_engine.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/engine_function
 	$(SIGNOFF) run signoff/ssm_tile.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/tile_function
 
-ci-tile: tile-place tile-eqcheck-place tile-floorplan-check case-floorplan-check
+ci-tile: tile-place tile-equiv-place tile-floorplan-check case-floorplan-check
 
 ci-early: tile-place engine-synth
 	$(SIGNOFF) run signoff/ssm_tile.toml --early $(BUILD)/ssm_tile/3_place.def -j $(NUM_THREADS)
@@ -198,5 +198,5 @@ handoff: $(foreach block,$(HANDOFF_BLOCKS),$(block)-final $(block)-views)
 signoff: handoff
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
-	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-eqcheck-final tile-scan-shift engine-scan-shift \
+	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-channel case-scan-shift

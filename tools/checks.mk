@@ -16,11 +16,11 @@ endif
 
 CHECKS_BUILD := $(BUILD)/checks
 
-.PHONY: checks tile-slvt tile-slvt-final engine-slvt-final tile-eqcheck tile-eqcheck-final tile-eqcheck-place reset-x reset-x-rtl tile-reset-x-netlist
-.PHONY: check-cases case-slvt case-eqcheck case-reset-x checks-clean
+.PHONY: checks tile-slvt tile-slvt-final engine-slvt-final tile-equiv tile-equiv-final tile-equiv-place reset-x reset-x-rtl tile-reset-x-netlist
+.PHONY: check-cases case-slvt case-equiv case-reset-x checks-clean
 .PHONY: flat-timing port-clocks check-cases-layout case-flat-timing case-port-clocks
 
-checks: tile-slvt tile-eqcheck reset-x
+checks: tile-slvt tile-equiv reset-x
 
 # Threshold flavour share
 
@@ -54,13 +54,13 @@ define tile_eqcheck
 	  --budget $(TILE_EQ_BUDGET) --threads $(NUM_THREADS) --work $(2)
 endef
 
-tile-eqcheck: $(TILE_EQ_NETLIST)
+tile-equiv: $(TILE_EQ_NETLIST)
 	$(call tile_eqcheck,$(TILE_EQ_NETLIST),$(BUILD)/ssm_tile/eqcheck,$(TILE_EQ_SCAN))
 
-tile-eqcheck-place: $(BUILD)/ssm_tile/3_place.odb
+tile-equiv-place: $(BUILD)/ssm_tile/3_place.odb
 	$(call tile_eqcheck,$(BUILD)/ssm_tile/3_place.v,$(BUILD)/ssm_tile/eqcheck_place,stitched)
 
-tile-eqcheck-final: $(BUILD)/ssm_tile/6_final.odb
+tile-equiv-final: $(BUILD)/ssm_tile/6_final.odb
 	$(call tile_eqcheck,$(BUILD)/ssm_tile/6_final.v,$(BUILD)/ssm_tile/eqcheck_final,stitched)
 
 # Reset X simulation
@@ -177,7 +177,7 @@ endef
 # Run every case, then count them
 check-cases:
 	@mkdir -p $(CASES_BUILD) && rm -f $(CASES_BUILD)/*.result
-	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) case-slvt case-eqcheck case-reset-x
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) case-slvt case-equiv case-reset-x
 	@passed=$$(cat $(CASES_BUILD)/*.result 2>/dev/null | grep -c pass); \
 	  echo "$$passed passed, $$((3 - passed)) failed"; test $$passed -eq 3
 
@@ -186,9 +186,9 @@ case-slvt:
 	$(call expect_failure,slvt,1,FAIL SLVT share,python3 checks/slvt_share.py tests/cases/slvt_share/slvt_heavy.v)
 
 # One gate of the synthesized netlist changed
-case-eqcheck: $(BUILD)/ssm_tile/1_synth.v
+case-equiv: $(BUILD)/ssm_tile/1_synth.v
 	@mkdir -p $(CASES_BUILD)
-	sed -f tests/cases/eqcheck/one_gate.sed $< > $(CASES_BUILD)/one_gate.v
+	sed -f tests/cases/equivalence/one_gate.sed $< > $(CASES_BUILD)/one_gate.v
 	! cmp -s $< $(CASES_BUILD)/one_gate.v
 	$(call expect_failure,eqcheck,1,not equivalent,$(call tile_eqcheck,$(CASES_BUILD)/one_gate.v,$(CASES_BUILD)/eqcheck,none))
 

@@ -125,7 +125,7 @@ runs/%_routed.png: $(BUILD)/%/6_final.png flow/common/scale_picture.py
 	klayout -zz -rd source=$< -rd target=$@ -rd width=800 -r flow/common/scale_picture.py
 
 # Floorplan and scan targets of a placed block, and the same check on a bad input
-.PHONY: tile-floorplan-check engine-floorplan-check case-floorplan-check case-floorplan-channel
+.PHONY: tile-floorplan-check engine-floorplan-check case-floorplan-check case-floorplan-utilization case-floorplan-channel
 tile-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
 	python3 checks/floorplan_check.py --block ssm_tile --def $(BUILD)/ssm_tile/3_place.def --setup flow/ssm_tile/setup.tcl
 
@@ -143,6 +143,19 @@ case-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
 	  echo "case-floorplan-check: PASS, the check failed as it should"; \
 	else \
 	  cat $(BUILD)/cases/floorplan/check.log; echo "case-floorplan-check: FAIL, the check failed for another reason"; exit 1; fi
+
+# The tile's placement with rows added, 0.9 points under its floor, which
+# must fail the utilization rule
+case-floorplan-utilization: $(BUILD)/ssm_tile/3_place.odb
+	@mkdir -p $(BUILD)/cases/floorplan
+	sed -f tests/cases/floorplan/extra_rows.sed $(BUILD)/ssm_tile/3_place.def > $(BUILD)/cases/floorplan/rows_3_place.def
+	@if python3 checks/floorplan_check.py --block ssm_tile --def $(BUILD)/cases/floorplan/rows_3_place.def \
+	    --setup flow/ssm_tile/setup.tcl > $(BUILD)/cases/floorplan/utilization.log; then \
+	  echo "case-floorplan-utilization: FAIL, the check passed a tile under its utilization target"; exit 1; \
+	elif grep -q "FAIL utilization 57\.[0-9]%" $(BUILD)/cases/floorplan/utilization.log; then \
+	  echo "case-floorplan-utilization: PASS, the check failed as it should"; \
+	else \
+	  cat $(BUILD)/cases/floorplan/utilization.log; echo "case-floorplan-utilization: FAIL, the check failed for another reason"; exit 1; fi
 
 # The top's placement with one SRAM moved, which must fail the channel rule
 case-floorplan-channel: $(BUILD)/ssm_engine/3_place.odb
@@ -170,7 +183,7 @@ ci-function:
 	$(SIGNOFF) run signoff/ssm_engine.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/engine_function
 	$(SIGNOFF) run signoff/ssm_tile.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/tile_function
 
-ci-tile: tile-place tile-equiv-place tile-floorplan-check case-floorplan-check
+ci-tile: tile-place tile-equiv-place tile-floorplan-check case-floorplan-check case-floorplan-utilization
 
 ci-early: tile-place engine-synth
 	$(SIGNOFF) run signoff/ssm_tile.toml --early $(BUILD)/ssm_tile/3_place.def -j $(NUM_THREADS)
@@ -199,4 +212,4 @@ signoff: handoff
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
-	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-channel case-scan-shift
+	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift

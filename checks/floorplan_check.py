@@ -283,9 +283,8 @@ def main():
     else:
         utilization = 100.0 * cell_area / free
         target = targets["utilization_pct"]
-        tolerance = targets["utilization_tolerance_pct"]
-        message = f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 over rows {core:.0f} less keep-outs {blocked:.0f} um2), target {target}% +- {tolerance}"
-        if abs(utilization - target) > tolerance:
+        message = f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2 over rows {core:.0f} less keep-outs {blocked:.0f} um2), target at least {target}%"
+        if utilization < target:
             fail(message)
         else:
             passed(message)

@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at 58% utilization, the die that the frozen RTL's placed cells
+# fill to 58% at the core (2,659.4 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 2660

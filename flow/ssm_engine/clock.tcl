@@ -19,6 +19,29 @@ foreach inst [$block getInsts] {
 }
 puts "clock: took [llength $srams] SRAM clock pins off the clock"
 
+# Take the token port's registers off too: the registers that tok_valid and
+# tok_data reach, and those that drive tok_ready. On the register tree they
+# lagged its mean, and with the input budget of 0 from the mean their hold
+# need took about four thousand delay buffers on the token inputs. They join
+# the SRAMs' branch instead, which leads the mean.
+estimate_parasitics -placement
+set token_registers {}
+foreach pin [concat [get_fanout -from [get_ports {tok_valid tok_data*}] -endpoints_only -flat] \
+    [get_fanin -to [get_ports tok_ready] -startpoints_only -flat]] {
+  if {[string first / [get_full_name $pin]] < 0} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match $synchronizer_stages [get_full_name $cell]]} {
+    dict set token_registers [get_full_name $cell] 1
+  }
+}
+set token_registers [lmap name [dict keys $token_registers] { $block findInst $name }]
+foreach inst $token_registers {
+  [$inst findITerm CLK] disconnect
+}
+puts "clock: took [llength $token_registers] token port registers off the clock"
+
 # Build the trees. The tiles' views give the insertion delay behind their
 # clock pins (max_clock_tree_path), which the builder balances against the
 # top's registers, so that flops on both sides of a tile's edge see the clock
@@ -59,6 +82,9 @@ $branch_net setSigType CLOCK
 foreach inst $srams {
   [$inst findITerm $sram_clock_pin] connect $branch_net
 }
+foreach inst $token_registers {
+  [$inst findITerm CLK] connect $branch_net
+}
 clock_tree_synthesis -clk_nets sram_clock -buf_list $clock_buffers {*}[tool_options clock_tree]
 detailed_placement
 estimate_parasitics -placement
@@ -73,16 +99,30 @@ proc sram_lead {} {
   expr {[mean_clock_arrival clk slow] - $latest}
 }
 
+# Return the lead of the earliest token port register on the branch
+proc token_lead {} {
+  set earliest {}
+  foreach inst $::token_registers {
+    set arrival [clock_arrival [$inst findITerm CLK]]
+    if {$earliest eq {} || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  expr {[mean_clock_arrival clk slow] - $earliest}
+}
+
 # Delay the register tree at its root until the SRAMs lead it by at least the
 # least lead, since the SRAMs' own branch, which spans the die, cannot come
-# much earlier
+# much earlier. Stop before the token port registers, which share the
+# branch, would lead the mean by more than the port register skew allows.
 set delays 0
-while {[sram_lead] < $sram_clock_lead && $delays < 4} {
+while {[sram_lead] < $sram_clock_lead && [token_lead] + $clock_delay_step <= $token_clock_lead_max && $delays < 4} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins clkbuf_0_clk/A] \
     -buffer_name clock_delay -net_name clock_delayed
   detailed_placement
   estimate_parasitics -placement
   incr delays
+  puts [format "clock: %d delay buffers, the SRAMs lead by %.1f ps and the earliest token register by %.1f ps" $delays [sram_lead] [token_lead]]
 }
 
 set register_arrival [mean_clock_arrival clk slow]
@@ -93,6 +133,14 @@ foreach inst $srams {
     $arrival [expr {$register_arrival - $arrival}] $register_arrival]
 }
 puts "clock: $delays delay buffers at the register tree's root"
+puts [format "clock: the earliest token port register leads the registers' mean by %.1f ps at the slow corner, at most %.1f" \
+  [token_lead] $token_clock_lead_max]
+
+# Stop when the delay could not give both leads
+if {[sram_lead] < $sram_clock_lead || [token_lead] > $token_clock_lead_max} {
+  error [format "check: the SRAMs lead by %.1f ps (at least %.1f) and the earliest token register by %.1f ps (at most %.1f)" \
+    [sram_lead] $sram_clock_lead [token_lead] $token_clock_lead_max]
+}
 
 # Report the lead at the fast corner too, where the SRAMs' long wires keep
 # more of their delay than the register tree's cells do

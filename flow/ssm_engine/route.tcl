@@ -15,7 +15,7 @@ global_route -congestion_report_file [file join $report_dir 5_route.congestion.r
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -83,6 +83,10 @@ set clock_layers {M4 M7}
 set route_adjustment 0.25
 set route_adjustment_m6 0.10
 
+# Repair slew at global route with a margin: a long net that its global
+# route left just under the limit came out 10% over once extracted
+set route_slew_margin 10
+
 # Scan: the configuration clock's flops on a chain of their own, whose port
 # the constraints name too
 set scan_chains 32
@@ -114,8 +118,15 @@ set hold_margin 10
 # root keeps
 set sram_clock_pin clk
 set sram_clock_root BUFx24_ASAP7_75t_L
-set sram_clock_lead 45
+set sram_clock_lead 40
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_step 14
+
+# The token port's registers ride on the SRAMs' branch, and must stay within
+# 5% of the period of the registers' mean at the slow corner. The reset
+# synchronizers behind tok_ready stay on the register tree.
+set token_clock_lead_max 55
+set synchronizer_stages {*sync*.stage*}
 
 # Fill
 set fill_cells [fill_cells $flavours]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
+The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ The plan was reviewed by reading before any design work, against the requirement
      - low
      - The read waits one cycle, so ``tok_ready`` falls for one cycle at each pass start and the stream runs at 16 beats in 17 cycles. The interface states it. Blocks of 9 or more beats a pass, and the workload's 64, run without a break.
      - ``test=gaps`` and ``test=sequence`` (BLOCK_LEN 8), ``test=workload`` (BLOCK_LEN 64)
+   * - C1
+     - The token port registers get a clock branch of their own that leads the register tree's mean by enough to remove their hold buffers. At the slow corner that lead reaches about 80 ps, and sign-off holds every port register within 5% of the period (62.5 ps) of the mean, so the port skew check fails.
+     - high
+     - The token port registers ride on the SRAMs' branch, and the delay at the register tree's root stops before the earliest of them would lead the mean by more than 55 ps at the slow corner. The clock step stops with an error when it cannot keep both that bound and the SRAMs' least lead.
+     - sign-off run E9d failed the port skew check at 66.7 ps with four delay buffers; run E9e, whose clock step printed 50.9 ps, passed it (record engine-06)
+   * - C2
+     - The delay loop at the register tree's root ends after four buffers whether or not the SRAMs reached their lead, and nothing reports the shortfall, so a layout with too little lead goes on to routing.
+     - medium
+     - The clock step prints both leads after each buffer and stops with an error when either bound is missed.
+     - the clock step's log in every top run
+   * - C3
+     - Plain channels of 12 um along the tile rows' outer edges take the spine's rows away. The spine's own logic then needs 108% of the rows left there.
+     - high
+     - None within that floorplan. The attempt was stopped at global route and recorded.
+     - run E10 (record engine-07)
+   * - C4
+     - Wires in the outer plain channels run up to 200 um with no row for a repeater, and M2 wires of that length break the slew limit from the cells that can drive them.
+     - medium
+     - As C3.
+     - run E10
+   * - C5
+     - The tile's M6 straps of 0.288 um at 1.35 um pitch leave gaps of 7 or 8 M6 tracks, not 9 or 10, once the straps' spacing to signal wires is counted, so the top has fewer tracks over the tiles than planned.
+     - medium
+     - The capacity is taken from the router's own track count, not from the pitch.
+     - run E11, whose router counts the tracks across the cut
+   * - C6
+     - The taller tile and the lower spine leave the top's utilization at about 49%, short of 52%, because rows remain in the spine's middle where no logic is placed.
+     - medium
+     - A plain strip of 2.16 um along the spine's middle takes those rows out.
+     - utilization of run E11 at placement
+   * - C7
+     - The top's M6 wires run over the tile's logic, and sign-off times the tile by its Liberty view, so crosstalk between those wires and the tile's M5 wires is not timed at either level.
+     - medium
+     - Open. Timing it would need the tile's parasitics with the top's wires over it, which neither level's view carries.
+     - not covered
+   * - C8
+     - The tile's rows rounded up give 70.47 um, a die of 2,663.8 um2, over the tile's outline goal of 2,660 um2.
+     - low
+     - The row count is rounded down, so the tile is 37.80 x 70.20 um (2,653.6 um2) and its utilization stays at or above 58%.
+     - tile run T6, floorplan check

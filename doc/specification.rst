@@ -234,6 +234,8 @@ Clock tree
 
 The top's tree starts near the middle of the spine and reaches the eight tile clock pins, the SRAMs and the top's registers. The tiles' timing views give their own insertion delay, and the top's tree is balanced to it. The SRAMs need 50 ps of hold on every input, so their clock pins are disconnected before the tree is built and joined afterwards to a branch nearer the root, where they are clocked slightly before the registers that drive them. This moves margin from the SRAM input setup paths to their hold paths, and the read paths, which then launch earlier, gain it back. Delaying the SRAM clock instead would add its delay to every hold requirement.
 
+The token port's registers (the 1,009 flip-flops that ``tok_valid`` and ``tok_data`` reach and those that drive ``tok_ready``, without the reset synchronizers) are on the SRAMs' branch as well. The token inputs' least delay is 0 from the registers' mean arrival, so a token register that lags the mean needs hold buffers on its input, and on the register tree they lagged it by about 23 ps at the slow corner, which took 4,451 buffers. The register tree is then delayed at its root, one buffer at a time, until the SRAMs lead the mean by at least 40 ps at the slow corner, and no further than the earliest token register leading it by 55 ps. Sign-off holds every port register within 5% of the period (62.5 ps) of the mean, and the token group keeps its own skew small because it sits on one branch. Run E9e gives a token lead of 50.9 ps at the slow corner, an SRAM lead of 21.8 ps at the fast corner, and 2,154 hold buffers in the top, against 4,853 before (record engine-06).
+
 Scan
 ~~~~
 
@@ -249,7 +251,7 @@ Both outlines are derived from the synthesized netlists and the macro sizes. The
 Tile
 ~~~~
 
-With every register as its scan twin the tile's cells take 1,449 um2, which at 58% utilization needs a core of 2,499 um2. A core width of 42.12 um keeps four tiles side by side in the top's west block, so the core is 42.12 x 59.40 um and the die 43.20 x 61.56 um with 1.08 um margins north and south and 0.54 um east and west. Every signal pin is on M5 along the north edge at 0.096 um pitch: the chunk stream and carry load at the west end, clock, reset and scan in the middle, and the lane outputs at the east end, each bus in bit order from west to east. Rails on M1 and M2 follow the rows, M5 straps run north to south at 1.8 um pitch and M6 straps east to west at 1.35 um pitch. The M6 straps are the tile's supply pins. The straps are this close because the static drop at the stock 5.4 um pitch was estimated at 3.7%, against the tile's 1%.
+With every register as its scan twin the tile's cells take 1,449 um2, which at 58% utilization needs a core of 2,499 um2. A core width of 42.12 um keeps four tiles side by side in the top's west block, so the core is 42.12 x 59.40 um and the die 43.20 x 61.56 um with 1.08 um margins north and south and 0.54 um east and west. Every signal pin is on M5 along the north edge at 0.096 um pitch: the chunk stream and carry load at the west end, clock, reset and scan in the middle, and the lane outputs at the east end, each bus in bit order from west to east. Rails on M1 and M2 follow the rows, M5 straps run north to south at 1.8 um pitch and M6 straps east to west at 1.35 um pitch. The M6 straps are the tile's supply pins. They were set this close on an estimate of 3.7% drop at the stock 5.4 um pitch, which was wrong: the tile with its M6 straps at 5.4 um drops 0.069% on VDD and 0.071% on VSS (run T7), against 0.069% and 0.080% at 1.35 um (run T5), both far within the tile's 1%. The pitch stays at 1.35 um because the tile's signals hardly use M6 and the signed-off tile has it. The top's drop with the wider pitch in the tiles has not been measured.
 
 Top level
 ~~~~~~~~~
@@ -282,7 +284,7 @@ The lane sums therefore flow west along the spine to the partial macro, and the 
 
 Token pins lie along the notch's lower edge in lane order. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps.
 
-The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 39.5% after routing (run E8). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing then failed in the spine (run E6). The target is kept open in the pending list with this cause.
+The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 39.5% after routing (run E8). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. Three outlines that take rows out of the spine were taken to global routing, and none routed (records engine-05 and engine-07). A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing failed in the spine (run E6). Plain channels along the tile rows' outer edges gave 57.4% at placement, but the nets stayed in the spine and overflowed over the east tiles (run E10). A tile of 37.80 x 70.20 um with its signals on M1 to M5, so that the top routes over it on M6, gave 52.6% at placement and a spine with room to spare, but the first pair channel under the notch then overflowed (run E11). The target is kept open in the pending list with this cause.
 
 The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it.
 

@@ -160,3 +160,113 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0 beyond stock
      - as T5 and E8
      - engine-04.rst
+   * - E9a
+     - ssm_engine
+     - 3e9ab74 + trial
+     - token registers on a branch of their own, 16 ps lead; CTS and route, flow's timer
+     - +108.9
+     - 0
+     - not recorded
+     - not recorded
+     - not run
+     - 4,318 hold buffers
+     - engine-06.rst
+   * - E9b
+     - ssm_engine
+     - 3e9ab74 + trial
+     - as E9a with a 30 ps lead, CTS
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 5,268 hold buffers
+     - engine-06.rst
+   * - E9c
+     - ssm_engine
+     - 3e9ab74 + trial
+     - as E9a with a balance loop at the route stage
+     - not recorded
+     - 0
+     - -8.6
+     - not recorded
+     - not run
+     - 31,615 cells
+     - engine-06.rst
+   * - E9d
+     - ssm_engine
+     - 3e9ab74 + working tree
+     - token registers on the SRAM branch, four delay buffers; GDS and whole sign-off, FAIL (port skew 66.7 ps, 2 slew pins, levels, record)
+     - +179.4 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 63,961 um2, 26,897 cells
+     - engine-06.rst
+   * - E9e
+     - ssm_engine
+     - 5830d01
+     - token lead bounded to 55 ps, slew margin at global route; GDS and whole sign-off, all checks pass but record (figures of E8)
+     - +136.6 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 63,961 um2, 27,494 cells, 2,154 hold buffers
+     - engine-06.rst
+   * - E8r
+     - ssm_engine
+     - 3e9ab74
+     - E8 rebuilt on a new machine, sign-off slack and power only
+     - +167.3 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - not run
+     - 30,284 cells, 4,853 hold buffers
+     - engine-06.rst
+   * - E10
+     - ssm_engine
+     - not kept
+     - trial A, outer plain channels; placement, CTS, global route FAILED (18,097 gcell edges short)
+     - +107.7 (after CTS)
+     - 0
+     - not recorded
+     - GRT-1285, 2,061 nets on 1,827 tracks
+     - not run
+     - 396.1 x 161.2 um, 57.4% placed
+     - engine-07.rst
+   * - T6
+     - ssm_tile
+     - 5830d01 + engine-07-trial-b.patch
+     - trial B tile 37.80 x 70.20 um, signals on M2 to M5; GDS and views
+     - +19.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 2,654 um2
+     - engine-07.rst
+   * - E11
+     - ssm_engine
+     - 5830d01 + engine-07-trial-b.patch
+     - trial B top over T6, M6 over the tiles; global route 1 edge short, FAILED after repair
+     - +71.5 (after CTS)
+     - 0
+     - +9.3 (after CTS)
+     - GRT-1285, 2,012 nets on 1,780 tracks
+     - not run
+     - 374.5 x 161.2 um, 52.6% placed
+     - engine-07.rst
+   * - T7
+     - ssm_tile
+     - not kept
+     - tile with M6 straps at 5.4 um; GDS, sign-off IR only, PASS (VDD 0.069%, VSS 0.071%)
+     - +35.1
+     - 0
+     - +6.5
+     - 0
+     - not run
+     - 2,659 um2
+     - engine-07.rst

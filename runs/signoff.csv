@@ -2,19 +2,19 @@ name,figure,value
 ssm_engine,bench_steady_end_ns,2181.9
 ssm_engine,bench_steady_start_ns,421.9
 ssm_engine,bench_updates_per_cycle,32
-ssm_engine,cell_area_um2,4749.95
+ssm_engine,cell_area_um2,4490.44
 ssm_engine,core_area_um2,57118.6
 ssm_engine,die_area_um2,63961.4
 ssm_engine,excepted_endpoints,2336
 ssm_engine,exceptions,16
-ssm_engine,hold_slack_ns,0.008121
+ssm_engine,hold_slack_ns,0.010299
 ssm_engine,max_delays_ns,1.25
 ssm_engine,period_ns,1.25
-ssm_engine,power_mw,106.494
-ssm_engine,setup_slack_ns,0.167289
+ssm_engine,power_mw,105.543
+ssm_engine,setup_slack_ns,0.136568
 ssm_engine,synth_cells,20788
 ssm_engine,timed_endpoints,42008
-ssm_engine,wire_length_um,606157
+ssm_engine,wire_length_um,596238
 ssm_tile,bench_steady_end_ns,2181.9
 ssm_tile,bench_steady_start_ns,421.9
 ssm_tile,bench_updates_per_cycle,32

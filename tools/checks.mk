@@ -222,5 +222,94 @@ case-port-clocks: $(FLAT_INPUTS)
 	@mkdir -p $(CASES_BUILD)
 	$(call expect_failure,port_clocks,1,port_clocks: FAIL SS token inputs,$(call port_clocks,SS,$(CASES_BUILD)/port_clocks,tests/cases/port_clocks/late_token_register.sdc))
 
+# Bench runs outside the sign-off list, and the bench on bad designs
+
+BENCH_BUILD := $(BUILD)/bench
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_SOURCES := $(sort $(wildcard models/*.sv)) tests/models/icg_model.sv tb/ssm_model_pkg.sv tb/ssm_engine_tb.sv
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 65 70 1014 1419
+
+# $(1) folder that holds rtl/, $(2) options and plusargs
+bench_sim = $(SIM_TOOL) sim --top ssm_engine_tb --timescale 1ns/1ps --threads $(NUM_THREADS) \
+  $(addprefix $(1)/,$(BENCH_RTL)) $(BENCH_SOURCES) $(2)
+
+# Own runs: the sign-off list's tests with the checks that reach inside the RTL, resets from random starts of
+# every register, and BLOCKS across its wrap
+BENCH_CHECKED_TESTS := workload-1 stalls-1 stalls-2 backpressure-1 gaps-1 registers-1 sequence-1 extremes-1 \
+  resets-1 resets-2 reset_sweep-1 handshake_sweep-1
+BENCH_OWN_RUNS := $(addprefix checked-,$(BENCH_CHECKED_TESTS)) \
+  $(foreach seed,$(BENCH_RANDOM_SEEDS),$(foreach start,both compute config,random-$(start)-$(seed))) blocks_wrap
+
+bench_part = $(word $(2),$(subst -, ,$(1)))
+bench_own_args = $(strip \
+  $(if $(filter checked-%,$(1)),-D RTL_CHECKS +test=$(call bench_part,$(1),2) +seed=$(call bench_part,$(1),3)) \
+  $(if $(filter random-%,$(1)),--seed $(call bench_part,$(1),3) --two-state=random:$(call bench_part,$(1),3) \
+    --two-state-module ssm_engine +test=random_start +start=$(call bench_part,$(1),2) +seed=$(call bench_part,$(1),3)) \
+  $(if $(filter blocks_wrap,$(1)),+test=blocks_wrap))
+
+.PHONY: bench-own $(addprefix bench-own-,$(BENCH_OWN_RUNS))
+
+bench-own:
+	@mkdir -p $(BENCH_BUILD)/own && rm -f $(BENCH_BUILD)/own/*.result
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix bench-own-,$(BENCH_OWN_RUNS))
+	@passed=$$(cat $(BENCH_BUILD)/own/*.result 2>/dev/null | grep -c pass); \
+	  echo "bench-own: $$passed passed, $$(($(words $(BENCH_OWN_RUNS)) - passed)) failed"; test $$passed -eq $(words $(BENCH_OWN_RUNS))
+
+# A run passes on exit 0 with BENCH PASS; the idle clock line gives each tile's edges in its idle cycles
+$(addprefix bench-own-,$(BENCH_OWN_RUNS)): bench-own-%:
+	@mkdir -p $(BENCH_BUILD)/own
+	@echo "bench-own: $*, $(call bench_own_args,$*)"
+	@$(call bench_sim,.,$(call bench_own_args,$*)) > $(BENCH_BUILD)/own/$*.log 2>&1; code=$$?; \
+	  awk '/^idle_clock: tile [0-9]+ edges/ { edges = edges " " $$7 "/" $$9 } \
+	    END { if (edges != "") print "bench-own: $* idle_clock edges/idle cycles of tiles 0 to 7:" edges }' $(BENCH_BUILD)/own/$*.log; \
+	  sed -n "s/^.*random start: \(the port's own request.*\)/bench-own: $* \1/p" $(BENCH_BUILD)/own/$*.log; \
+	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_BUILD)/own/$*.log; then \
+	    echo "bench-own: $* PASS"; echo pass > $(BENCH_BUILD)/own/$*.result; \
+	  else \
+	    grep -m 5 -E '^ERROR' $(BENCH_BUILD)/own/$*.log; \
+	    echo "bench-own: $* FAIL with exit $$code, see $(BENCH_BUILD)/own/$*.log"; echo fail > $(BENCH_BUILD)/own/$*.result; exit 1; \
+	  fi
+
+# Bad designs: each patch of tests/cases/bench, a surviving mutant, applied to a copy of rtl/, and the run that
+# must catch it, which must pass on the design and fail on the copy with the given line
+BENCH_CASES := cfg_sync_stage1_unreset tile_clock_always tile_reset_inverted tile_reset_stuck
+
+bench_case_args_cfg_sync_stage1_unreset := +test=handshake_sweep
+bench_case_says_cfg_sync_stage1_unreset := configuration reset: cfg_ack rose at edge 5, outside 6 to 11
+bench_case_args_tile_clock_always := -D RTL_CHECKS +test=gaps
+bench_case_says_tile_clock_always := idle_clock: tile 0 clocked while it holds no chunk and its reset is neither asserted nor pending
+bench_case_args_tile_reset_inverted := -D RTL_CHECKS +test=gaps
+bench_case_says_tile_reset_inverted := idle_clock: tile 0 clocked while it holds no chunk and its reset is neither asserted nor pending
+bench_case_args_tile_reset_stuck := -D RTL_CHECKS +test=resets +seed=1
+bench_case_says_tile_reset_stuck := idle_clock: tile 0 not clocked while it holds a chunk or its reset is asserted or pending
+
+.PHONY: bench-cases $(addprefix bench-case-,$(BENCH_CASES))
+
+bench-cases:
+	@mkdir -p $(BENCH_BUILD)/cases && rm -f $(BENCH_BUILD)/cases/*.result
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix bench-case-,$(BENCH_CASES))
+	@passed=$$(cat $(BENCH_BUILD)/cases/*.result 2>/dev/null | grep -c pass); \
+	  echo "bench-cases: $$passed passed, $$(($(words $(BENCH_CASES)) - passed)) failed"; test $$passed -eq $(words $(BENCH_CASES))
+
+$(addprefix bench-case-,$(BENCH_CASES)): bench-case-%:
+	@rm -rf $(BENCH_BUILD)/cases/$* && mkdir -p $(BENCH_BUILD)/cases/$*
+	@cp -r rtl $(BENCH_BUILD)/cases/$*/
+	@patch -s -p1 -d $(BENCH_BUILD)/cases/$* < tests/cases/bench/$*.patch
+	@echo "bench-cases: $*, $(bench_case_args_$*) on the design"
+	@$(call bench_sim,.,$(bench_case_args_$*)) > $(BENCH_BUILD)/cases/$*.design.log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $(BENCH_BUILD)/cases/$*.design.log; then \
+	    grep -m 5 -E '^ERROR|Error' $(BENCH_BUILD)/cases/$*.design.log; \
+	    echo "bench-cases: $* FAIL, the design failed with exit $$code, see $(BENCH_BUILD)/cases/$*.design.log"; \
+	    echo fail > $(BENCH_BUILD)/cases/$*.result; exit 1; fi
+	@echo "bench-cases: $*, the same run on the patched copy must fail with: $(bench_case_says_$*)"
+	@$(call bench_sim,$(BENCH_BUILD)/cases/$*,$(bench_case_args_$*)) > $(BENCH_BUILD)/cases/$*.log 2>&1; code=$$?; \
+	  grep -F -m 1 '$(bench_case_says_$*)' $(BENCH_BUILD)/cases/$*.log; \
+	  if [ $$code -eq 1 ] && grep -q -F '$(bench_case_says_$*)' $(BENCH_BUILD)/cases/$*.log; then \
+	    echo "bench-cases: $* failed as it must"; echo pass > $(BENCH_BUILD)/cases/$*.result; \
+	  else \
+	    grep -m 5 -E '^ERROR|Error' $(BENCH_BUILD)/cases/$*.log; \
+	    echo "bench-cases: $* gave exit $$code, see $(BENCH_BUILD)/cases/$*.log"; echo fail > $(BENCH_BUILD)/cases/$*.result; exit 1; \
+	  fi
+
 checks-clean:
-	rm -rf $(CHECKS_BUILD) $(BUILD)/ssm_tile/eqcheck $(BUILD)/ssm_tile/eqcheck_final
+	rm -rf $(CHECKS_BUILD) $(BENCH_BUILD) $(BUILD)/ssm_tile/eqcheck $(BUILD)/ssm_tile/eqcheck_final

@@ -189,7 +189,7 @@ ci-early: tile-place engine-synth
 	$(SIGNOFF) run signoff/ssm_tile.toml --early $(BUILD)/ssm_tile/3_place.def -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml --early $(BUILD)/ssm_engine/1_synth.v -j $(NUM_THREADS)
 
-ci-checks: tile-slvt reset-x-rtl check-cases
+ci-checks: tile-slvt reset-x-rtl check-cases bench-cases bench-own
 
 # Hand-off views for chip integration: GDS, LEF, Liberty per corner,
 # netlist, parasitics and constraints of each level
@@ -212,4 +212,5 @@ signoff: handoff
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
-	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift
+	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
+	  bench-own bench-cases

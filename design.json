@@ -73,7 +73,7 @@
       "+test=sequence",
       "+test=extremes",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=random_start +seed=2",
       "+test=reset_sweep",
       "+test=handshake_sweep"
     ],

@@ -269,7 +269,7 @@ A compute reset (``rst_n``) returns everything on ``clk`` to its reset state: re
 
 A compute reset also holds ``cfg_ack`` low. A register request that meets a compute reset waits and is carried out after it, on the registers' reset values. If ``cfg_ack`` was already high when the reset began, it falls. If you had already seen it high, the access is complete, and the reset then sets the register to its reset value.
 
-A configuration reset (``cfg_rst_n``) alone leaves the registers, the carry states and all traffic on ``clk`` as they are. It drops ``cfg_ack`` at once and holds it low, and abandons any request in progress. A write abandoned so is either done or not done, and reads of that register show which. After the reset ends, the next request completes normally, even if it is raised in the first ``cfg_clk`` cycle after the reset ends.
+A configuration reset (``cfg_rst_n``) alone leaves the registers, the carry states and all traffic on ``clk`` as they are. It drops ``cfg_ack`` at once and holds it low, and abandons any request in progress. A write abandoned so is either done or not done, and reads of that register show which. After the reset ends, the next request completes normally, even if it is raised in the first ``cfg_clk`` cycle after the reset ends. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and a request raised before that edge is taken there. ``cfg_ack`` rises three ``cfg_clk`` cycles after the edge that takes a request at the earliest.
 
 Scan
 ----

@@ -22,17 +22,66 @@ Bench runs
    * - ``test=registers``
      - every register, reset values, out-of-range whole words, unmapped addresses, STATUS write-one-to-clear, BLOCKS after every block, the acknowledge bound
    * - ``test=sequence``
-     - mid-block writes, CHAN_BASE and CHAN_COUNT in mid-sequence and a single-channel rotation (R7), a pause then a new CHAN_BASE and a clear in a pause (N1), a clear during a block with saved state (N2), a block started in every other ``clk`` cycle of a CHAN_BASE write, on channels without state, where either order gives the same results
+     - mid-block writes, CHAN_BASE and CHAN_COUNT in mid-sequence and a single-channel rotation (R7), a pause then a new CHAN_BASE and a clear in a pause (N1), a clear during a block with saved state (N2), a block started in every other ``clk`` cycle of a CHAN_BASE write, on channels without state, where either order gives the same results, and a block started in every ``clk`` cycle of a write of BLOCK_LEN (8 to 12), of CHAN_COUNT (3 to 2) and of a clear, on channels with saved states, where the bench follows both outcomes until the results show which one occurred
    * - ``test=extremes``
      - every decay at 1020 with inputs at -2048 and +2047 for several blocks, coefficients at -128 and +127, BF16 ties and rounding carries, coefficients at 0, where every result is exactly zero, and decay 1023, where the state wraps as specified
-   * - ``test=resets +seed=1``, ``+seed=2``
+   * - ``test=resets +seed=1``
      - each reset alone in mid-traffic, a block started in the first cycle after reset (R3, R5)
+   * - ``test=random_start +seed=2``
+     - both resets together at their minimum of 40 ns from the start state, every register and two blocks after them, then the traffic and resets of ``test=resets``
    * - ``test=reset_sweep``
      - reset just before token and result transfers at six points of the cycle (R4)
    * - ``test=handshake_sweep``
-     - each reset alone and both together in every ``cfg_clk`` cycle of a register handshake (R4)
+     - a read and a write first seen at each ``cfg_clk`` edge from 1 to 4 after a configuration reset, each reset alone and both together in every ``cfg_clk`` cycle of a register handshake (R4)
 
-All twelve take about 0.5 s of run time in Verilator. The sign-off command's bench, coverage and mutants checks pass at both levels. The gate simulations pass on the synthesized and the routed tile from three random starts and from all ones (run T2).
+Every run also checks that ``cfg_ack`` rises no sooner than three ``cfg_clk`` edges after the edge that first samples ``cfg_req``, and prints the least count it saw (3 in every run). In ``test=handshake_sweep`` the port acknowledges requests first seen at edges 1, 2 and 3 after the configuration reset at edge 6, and one first seen at edge 4 at edge 7, so it first samples ``cfg_req`` at the third edge, as the interface now states.
+
+All twelve take about 1.1 s of run time in Verilator. The sign-off command's design, bench, coverage and mutants checks pass at both levels. ``test=random_start`` starts from zero in Verilator's RTL runs, and from random values in the gate simulations. The gate simulations passed on the synthesized and the routed tile from three random starts and from all ones (run T2), on the list as it stood before ``test=random_start +seed=2`` took the place of ``test=resets +seed=2``. They have not been run on the present list.
+
+Runs outside the sign-off list
+------------------------------
+
+``make bench-own`` runs the bench in the simulator in 43 runs that the sign-off list can't hold, and prints each verdict as it goes:
+
+* The twelve tests of the list with ``RTL_CHECKS`` defined. This adds two checks that name signals inside the RTL, which sign-off's bench may not do and which the netlists do not have. Each tile's gated clock (``tile_clk``) is compared in every cycle with the gate of the specification, rebuilt from the tile's pins: an edge while a chunk arrives or is in one of the ten stages, while the tile's reset input is low and in the cycle after it rises, and no edge otherwise. ``scan_out`` must be 0 in every cycle, as the interface gives it for the RTL with ``scan_en`` and ``test_mode`` low. In the netlists ``scan_out`` follows the last flop of each chain, and the interface gives it no value there.
+* ``test=random_start`` from random values in every register of the engine and its tiles (the simulator's two-state option on ``ssm_engine``), for seeds 1 to 6, 65, 70, 1014 and 1419, each with both resets together, ``rst_n`` alone and ``cfg_rst_n`` alone (``+start=both``, ``compute`` or ``config``), held for 40 ns. A side that no reset has reached is not judged, and the design's assertions stay off, until that side's own reset, which the run then applies alone. After the resets the run reads every register and checks two blocks from zero states, then runs the traffic and resets of ``test=resets``. Seeds 65 and 70 start with a request in the register port, and seeds 1014 and 1419 with an idle tile whose reset register and ``carry_valid`` are 1.
+* ``test=blocks_wrap``, 65,538 blocks at BLOCK_LEN 8 on four channels with background reads, and BLOCKS read after each of the last four (65,535, then 0, 1 and 2). It takes 1.1 million cycles, 18 s in the simulator and 23 s in Verilator, too long for the list, whose runs the mutants check repeats.
+
+All 43 pass. Each tile's gated clock had no edge in its idle cycles, among them the gaps between passes and blocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Idle cycles of each tile
+     - Gated edges in them
+   * - ``test=gaps``
+     - 1,956
+     - 0 in every tile
+   * - ``test=workload``
+     - 482
+     - 0 in every tile
+
+``make bench-cases`` applies each patch in ``tests/cases/bench``, a mutant that survives the sign-off list, to a copy of ``rtl/`` under ``build/bench/cases``. It runs the test that must catch it on the design, which must pass, and on the copy, which must fail with exit 1 and the line below. All four fail as they must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Run
+     - Line of the failure
+   * - ``cfg_sync_stage1_unreset``
+     - ``test=handshake_sweep``
+     - ``cfg_ack rose at edge 5, outside 6 to 11``
+   * - ``tile_clock_always``
+     - ``test=gaps`` with ``RTL_CHECKS``
+     - ``idle_clock: tile 0 clocked while it holds no chunk and its reset is neither asserted nor pending``
+   * - ``tile_reset_inverted``
+     - ``test=gaps`` with ``RTL_CHECKS``
+     - as ``tile_clock_always``
+   * - ``tile_reset_stuck``
+     - ``test=resets +seed=1`` with ``RTL_CHECKS``
+     - ``idle_clock: tile 0 not clocked while it holds a chunk or its reset is asserted or pending``
 
 Own simulations
 ---------------
@@ -44,9 +93,14 @@ Flat timing (``make flat-timing``) times the top with both levels' routed netlis
 Surviving mutants and known weaknesses
 --------------------------------------
 
-The mutant bars pass at both levels. The engine's draw catches 29 of 30 mutants and 20 of 20 in control logic, and the tile's 30 of 30 and 16 of 20. A write that the register port performs twice (``rtl/engine/register_port.sv``, the request level) is caught by the CHAN_BASE write in ``test=sequence``, because a block that starts between the two performances sends the next block to its own channel. A zero result that rounds to a non-zero word (``rtl/engine/bf16_round.sv``) is caught by the zero coefficients in ``test=extremes``. No behaviour of the interface tells the remaining survivors apart from the design.
+The mutant bars pass at both levels. The engine's draw catches 30 of 30 mutants and 20 of 20 in control logic, and the tile's 30 of 30 and 16 of 20. The configuration reset synchronizer's first stage without its reset (``u_cfg_reset_sync.stage1``), which survived earlier draws, is now caught by ``test=handshake_sweep``. That variant leaves reset one ``cfg_clk`` edge sooner, so it takes a request at the second edge after ``cfg_rst_n`` rises and raises ``cfg_ack`` at edge 5, before the sixth edge that the first sampling edge and the least latency of the interface give. A write that the register port performs twice (``rtl/engine/register_port.sv``, the request level) is caught by the CHAN_BASE write in ``test=sequence``, because a block that starts between the two performances sends the next block to its own channel. A zero result that rounds to a non-zero word (``rtl/engine/bf16_round.sv``) is caught by the zero coefficients in ``test=extremes``.
 
-* The configuration reset synchronizer's first stage without its reset (``u_cfg_reset_sync.stage1``). While ``cfg_rst_n`` is low, the second stage is cleared asynchronously as in the design, and the port is held in its reset state. The only change is that the port leaves reset at the first ``cfg_clk`` edge after ``cfg_rst_n`` rises instead of the second. The acknowledge synchronizer, which the configuration reset does not clear, is low again by the third edge of the reset, because the first edge drops the request level, and the reset lasts at least four edges. So the port starts from the same state with the same inputs, one cycle sooner. A request raised during the reset or in the first cycle after it completes on the same registers, and only its acknowledge comes one cycle earlier. The interface bounds the acknowledge from above (8 ``cfg_clk`` cycles) and names no edge at which the port leaves reset, so no test can fail on it.
-* Four in the tile's idle clock gate enable (``rtl/tile/ssm_tile.sv``, ``tile_enable``). Every variant keeps the enable high while ``chunk_valid`` or any ``stage_valid`` bit is high, so each chunk passes the tile on the same edges as in the design. Two variants clock the tile in every cycle, and ``~rst_n`` inverted does so outside reset, which only loads pipeline registers that hold no chunk. ``~rst_n`` stuck at 0, and the inverted term during reset, leave an empty tile unclocked through a compute reset, so the tile never sees it. In every state that a reset leads to, an empty tile already holds what that reset would give it (``stage_valid`` and ``carry_valid`` at 0, ``reset_q`` at 1). The carry register takes the pass's start state before a chunk uses it, and after a compute reset that state is zero from the engine's written flags, so a block on a channel that held state before the reset starts from zero as specified. ``prod_data`` and ``carry_out`` differ only in cycles where the engine's sequencer does not sample them, and the tile's valid outputs reach only the engine's assertions. In simulation, each variant gives the same port values as the design in every cycle of all twelve runs, among them resets in mid-block followed by a block on the same channel and resets of an idle engine with saved states. A power-up state with ``reset_q`` at 1 and an empty pipeline would keep a stale ``carry_valid`` past the first reset, but the bench cannot choose that state and the ports would not show it.
+* The tile's four survivors are in its idle clock gate enable (``rtl/tile/ssm_tile.sv``, ``tile_enable``). Every variant keeps the enable high while ``chunk_valid`` or any ``stage_valid`` bit is high, so each chunk passes the tile on the same edges as in the design. The clock check of ``make bench-own`` catches all four, but it names the tile's gated clock, so it can't run in sign-off. At the ports they differ as follows.
 
-Not covered by a test: BLOCKS wrapping at 65536, a block start inside a write of a clear, BLOCK_LEN or CHAN_COUNT (only CHAN_BASE is tested there), and ``scan_out`` in function mode.
+  * The two that clock the tile in every cycle only load pipeline registers of an empty tile, whose valid bits stay 0.
+  * ``~rst_n`` stuck at 0 leaves an empty tile whose reset register is 1 unclocked through a compute reset and until its next chunk, so the tile keeps what it held. From every state that a reset leads to, that is already its reset state. From a power-up state it can be a stale ``carry_valid`` of 1, which the engine's assertion (``tile carry out of step``) catches from the second edge after the reset. Seeds 1014 and 1419 draw that state. In a sweep of this variant over 2,118 seeds with both resets together they were the only failures, and in both the bench's own checks still passed. The ports can't show the variant, because the engine takes ``prod_data`` and ``carry_out`` only when its own sequencer expects them, and the carry register takes the pass's start state before a chunk uses it.
+  * ``~rst_n`` inverted gates the tile as stuck at 0 during a reset, but keeps it clocked outside reset. The edge after the tile's reset input rises clears ``stage_valid``, which shifts in the 0 that ``chunk_valid`` holds in reset, and loads ``carry_valid`` with 0. This happens before the engine's assertions first look at the tile and long before a chunk can reach it, so from any start state the variant gives the same port values and assertions as the design. It passes from seeds 1014 and 1419 with all three resets.
+
+* From a random start with ``rst_n`` alone, the register port, which only ``cfg_rst_n`` resets, can hold a request, and the registers carry it out after the compute reset. Seed 65 draws an ignored write, which sets STATUS bit 1, and seed 70 a CONTROL write of 0, which stops new blocks. The interface does not require ``cfg_rst_n`` with ``rst_n`` at power-up, so the bench takes such an access as a request that met the compute reset, and reads every register back after the configuration reset.
+
+Not covered by a test: the tiles' gated clocks and ``scan_out`` in the netlists, and the random starts of ``test=random_start`` in Verilator's RTL runs. BLOCKS wrapping at 65536 is tested only outside the sign-off list.

@@ -24,6 +24,8 @@ module ssm_engine_tb;
 
   typedef struct {
     result_t data;
+    result_t other_data;
+    bit other;
     int block;
     int beat;
     int channel;
@@ -176,6 +178,7 @@ module ssm_engine_tb;
   bit free_order = 1'b0;
   bit first_pending = 1'b0;
   bit control_in_flight = 1'b0;
+  bit start_request = 1'b0;
   bit cfg_busy = 1'b0;
   bit cfg_active = 1'b0;
   bit cfg_abandoned = 1'b0;
@@ -194,6 +197,17 @@ module ssm_engine_tb;
 
   // Acknowledge bound of the register port, in cfg_clk cycles
   localparam int ACK_EDGES_MAX = 8;
+
+  // The port first samples cfg_req at the third rising cfg_clk edge after cfg_rst_n rises, and cfg_ack rises
+  // three edges after the edge that takes a request at the earliest
+  localparam int PORT_TAKE_EDGE = 3;
+  localparam int ACK_EDGES_MIN = 3;
+  int release_cfg_edges = 0;
+  int ack_rise_edge = -1;
+  int request_first_edge = 0;
+  real ack_rise_time = -1.0;
+  bit ack_edges_seen = 1'b0;
+  int ack_edges_least = 1000;
   logic [15:0] rdata_sample = '0;
   bit ack_before = 1'b0;
   bit req_before = 1'b0;
@@ -201,6 +215,36 @@ module ssm_engine_tb;
   bit cfg_reset_between = 1'b0;
   int cfg_edges_since_start = 0;
   bit reader_stop = 1'b0;
+
+  // Checks of each side, turned off while that side still runs from a random start
+  bit stream_checks = 1'b1;
+  bit port_checks = 1'b1;
+
+  // A write that a block may see or not, from its request until the model holds it
+  bit both_outcomes = 1'b0;
+  bit race_write = 1'b0;
+  int race_addr = 0;
+  int race_data = 0;
+  bit race_taken = 1'b0;
+  longint request_cycle = 0;
+
+  // The two outcomes of a block started inside such a write, until its results tell them apart
+  ssm_model alternative;
+  bit choice_open = 1'b0;
+  int choice_length = 0;
+  int choice_channel = 0;
+  bit choice_clear = 1'b0;
+  int primary_length = 0;
+  bit length_open = 1'b0;
+  bit length_result = 1'b0;
+  result_t alternative_results[$];
+
+  // Block starts inside a write, by clk cycle after cfg_req rose
+  localparam int RACE_CYCLES = 64;
+  bit race_cycles[RACE_CYCLES];
+  int race_window = RACE_CYCLES;
+  int races_inside = 0;
+  int races_seen = 0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -235,6 +279,11 @@ module ssm_engine_tb;
     if (bounded_results > 0)
       $display("LATENCY %0d result beats under the bound, the closest %0d cycles inside it", bounded_results,
                least_slack);
+    if (ack_edges_seen)
+      $display("ACKNOWLEDGE cfg_ack rose at least %0d cfg_clk edges after cfg_req was first sampled", ack_edges_least);
+`ifdef RTL_CHECKS
+    report_tile_clocks();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -257,6 +306,11 @@ module ssm_engine_tb;
 
   function automatic bit engine_idle();
     return block_beats == 0 && expected.size() == 0;
+  endfunction
+
+  // Whether the model holds CONTROL.enable, with no CONTROL write in flight and no request left from the start
+  function automatic bit control_settled();
+    return !control_in_flight && !start_request;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -309,7 +363,7 @@ module ssm_engine_tb;
 
     // Check that the stream outputs fall before any edge
     #0.001;
-    if (checks_on && (tok_ready !== 1'b0 || res_valid !== 1'b0))
+    if (checks_on && stream_checks && (tok_ready !== 1'b0 || res_valid !== 1'b0))
       fail("tok_ready or res_valid still high just after rst_n fell");
   end
 
@@ -327,9 +381,12 @@ module ssm_engine_tb;
     if (checks_on)
       config_resets++;
     #0.001;
-    if (checks_on && cfg_ack !== 1'b0)
+    if (checks_on && port_checks && cfg_ack !== 1'b0)
       fail("cfg_ack still high just after cfg_rst_n fell");
   end
+
+  always @(posedge cfg_rst_n)
+    release_cfg_edges = 0;
 
   // Stream outputs and the acknowledge never rise while a reset is asserted
   always @(tok_ready or res_valid) begin
@@ -338,8 +395,24 @@ module ssm_engine_tb;
   end
 
   always @(cfg_ack) begin
-    if (checks_on && cfg_edges_since_start > 2 && (!rst_n || !cfg_rst_n) && cfg_ack !== 1'b0)
+    if (checks_on && (port_checks || !rst_n) && cfg_edges_since_start > 2 && (!rst_n || !cfg_rst_n) && cfg_ack !== 1'b0)
       fail("cfg_ack rose while a reset is asserted");
+  end
+
+  // Edge at which cfg_ack rises, counted from the release of the configuration reset and from the request
+  always @(posedge cfg_ack) begin
+    ack_rise_edge = release_cfg_edges;
+    ack_rise_time = $realtime;
+    if (race_write && cycle - request_cycle < race_window)
+      race_window = int'(cycle - request_cycle);
+    if (checks_on && port_checks && cfg_req && !cfg_reset_between && compute_reset_time < request_time) begin
+      ack_edges_seen = 1'b1;
+      if (cfg_edges_since_start - request_first_edge < ack_edges_least)
+        ack_edges_least = cfg_edges_since_start - request_first_edge;
+      if (cfg_edges_since_start - request_first_edge < ACK_EDGES_MIN)
+        fail($sformatf("cfg_ack rose %0d cfg_clk edges after cfg_req was first sampled, fewer than %0d",
+                       cfg_edges_since_start - request_first_edge, ACK_EDGES_MIN));
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -401,14 +474,114 @@ module ssm_engine_tb;
       void'(pass_lengths.pop_front());
   endfunction
 
+  // A block that starts inside a write that it may see or not. Once cfg_ack has risen it must see the write,
+  // and before that the bench follows both outcomes until the block's results tell them apart.
+  function automatic bit start_race_block();
+    if (choice_open)
+      fail("bench: a block started before the outcome of the last one was known");
+    if (ack_rise_time > request_time) begin
+      model.write(race_addr, race_data);
+      race_taken = 1'b1;
+      return 1'b0;
+    end
+    if (expected.size() != 0)
+      fail("bench: a block started inside a write before the engine was empty");
+    alternative = new model;
+    alternative.write(race_addr, race_data);
+    choice_open = 1'b1;
+    disarm();
+    races_inside++;
+    if (cycle - request_cycle < RACE_CYCLES)
+      race_cycles[cycle - request_cycle] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  // Take one outcome of an open choice for the model and for the results still expected
+  function automatic void settle_choice(bit seen);
+    if (seen) begin
+      model = alternative;
+      foreach (expected[i])
+        if (expected[i].other)
+          expected[i].data = expected[i].other_data;
+      channel_log[channel_log.size() - 1] = choice_channel;
+      length_log[length_log.size() - 1] = choice_length;
+      block_channel = choice_channel;
+      block_clear = choice_clear;
+      if (race_write)
+        race_taken = 1'b1;
+      races_seen++;
+    end
+    foreach (expected[i])
+      expected[i].other = 1'b0;
+    choice_open = 1'b0;
+  endfunction
+
+  // Decide an open block length from whether results came after the shorter length's beats
+  function automatic void settle_length();
+    int shorter;
+    if (!length_open)
+      return;
+    length_open = 1'b0;
+    shorter = primary_length < choice_length ? primary_length : choice_length;
+    settle_choice(length_result == (choice_length == shorter));
+    block_length = length_result ? shorter : (primary_length > choice_length ? primary_length : choice_length);
+    note($sformatf("sequence: the block took BLOCK_LEN %0d", block_length));
+    if (length_result)
+      close_block();
+  endfunction
+
+  // End of pass 2; a block that took a clear may hold up the next beats
+  function automatic void close_block();
+    end_pass(1, block_clear);
+    if (block_clear) begin
+      clear_end = cycle + CLEAR_WAIT;
+      clear_window_stalls = 0;
+    end
+    model_results.delete();
+    model.run_block(block_channel, block_clear, block_length, block_data, model_results);
+    if (choice_open) begin
+      alternative_results.delete();
+      alternative.run_block(choice_channel, choice_clear, block_length, block_data, alternative_results);
+    end
+    for (int k = 0; k < block_length; k++) begin
+      expected_t entry;
+      entry.data = model_results[k];
+      entry.other = choice_open;
+      entry.other_data = choice_open ? alternative_results[k] : '0;
+      entry.block = blocks_started - 1;
+      entry.beat = k;
+      entry.channel = block_channel;
+      entry.deadline = block_armed ? latest_read + k + 24 + (short_pass_near(block_length) ? 1 : 0) : -1;
+      entry.last = (k == block_length - 1);
+      entry.last_beat_edge = cycle;
+      entry.clear = block_clear;
+      expected.push_back(entry);
+    end
+    block_beats = 0;
+    blocks_accepted++;
+    gap_left = block_gap;
+  endfunction
+
   function automatic void accept_beat(beat_t beat);
+    bit opened;
     short_used = 1'b0;
     if (block_beats == 0) begin
-      if (!model.enable && !control_in_flight)
+      if (!model.enable && control_settled())
         fail("a block started while CONTROL.enable is 0");
       if (write_window && cfg_req && cfg_write)
         fail("bench: a block started during a register write that it samples");
+      opened = race_write && !race_taken ? start_race_block() : 1'b0;
       model.start_block(block_length, block_channel, block_clear);
+      if (opened) begin
+        alternative.start_block(choice_length, choice_channel, choice_clear);
+        primary_length = block_length;
+        if (choice_length != block_length) begin
+          length_open = 1'b1;
+          length_result = 1'b0;
+          if (choice_length > block_length)
+            block_length = choice_length;
+        end
+      end
       channel_log.push_back(block_channel);
       length_log.push_back(block_length);
       first_pending = 1'b0;
@@ -431,31 +604,8 @@ module ssm_engine_tb;
       gap_left = pass_gap;
     end
 
-    // End of pass 2; a block that took a clear may hold up the next beats
-    if (block_beats == 2 * block_length) begin
-      end_pass(1, block_clear);
-      if (block_clear) begin
-        clear_end = cycle + CLEAR_WAIT;
-        clear_window_stalls = 0;
-      end
-      model_results.delete();
-      model.run_block(block_channel, block_clear, block_length, block_data, model_results);
-      for (int k = 0; k < block_length; k++) begin
-        expected_t entry;
-        entry.data = model_results[k];
-        entry.block = blocks_started - 1;
-        entry.beat = k;
-        entry.channel = block_channel;
-        entry.deadline = block_armed ? latest_read + k + 24 + (short_pass_near(block_length) ? 1 : 0) : -1;
-        entry.last = (k == block_length - 1);
-        entry.last_beat_edge = cycle;
-        entry.clear = block_clear;
-        expected.push_back(entry);
-      end
-      block_beats = 0;
-      blocks_accepted++;
-      gap_left = block_gap;
-    end
+    if (block_beats == 2 * block_length)
+      close_block();
   endfunction
 
   function automatic void take_result(logic [RESULT_W-1:0] data);
@@ -465,6 +615,25 @@ module ssm_engine_tb;
       return;
     end
     entry = expected.pop_front();
+
+    // The first beat that differs between two open outcomes settles them
+    if (entry.other && choice_open) begin
+      if (data === entry.other_data && data !== entry.data) begin
+        settle_choice(1'b1);
+        entry.data = entry.other_data;
+      end else if (data === entry.data && data !== entry.other_data) begin
+        settle_choice(1'b0);
+      end else if (data !== entry.data) begin
+        fail($sformatf("result beat %0d of block %0d is %h, neither %h without the write nor %h with it", entry.beat,
+                       entry.block, data, entry.data, entry.other_data));
+        settle_choice(1'b0);
+        entry.data = data;
+      end else if (entry.last) begin
+        fail("bench: the block gave the same results with and without the write");
+        settle_choice(1'b0);
+      end
+    end
+
     if (data !== entry.data) begin
       string detail;
       detail = "";
@@ -531,7 +700,7 @@ module ssm_engine_tb;
     if (rst_n && release_edges < 1000000)
       release_edges++;
 
-    if (checks_on) begin
+    if (checks_on && stream_checks) begin
       // Known outputs once reset has acted
       if ($isunknown(tok_ready) || $isunknown(res_valid))
         fail("tok_ready or res_valid unknown");
@@ -542,9 +711,11 @@ module ssm_engine_tb;
       if (rst_n && release_edges <= 2 && (tok_ready !== 1'b0 || res_valid !== 1'b0))
         fail($sformatf("tok_ready or res_valid high at edge %0d after rst_n rose", release_edges));
 
-      // A result only when one is due
-      if (rst_n && res_valid === 1'b1 && expected.size() == 0)
+      // A result only when one is due, unless the block's length is still open
+      if (rst_n && res_valid === 1'b1 && expected.size() == 0 && !length_open)
         fail("res_valid high with no result beat due");
+      if (length_open && res_valid === 1'b1)
+        length_result = 1'b1;
 
       // A presented result stays until taken
       if (result_held && !reset_since_edge) begin
@@ -563,11 +734,11 @@ module ssm_engine_tb;
       end
 
       // Beats without a break while res_ready has stayed high, within a block even when disabled
-      if (armed && rst_n && release_edges >= 8 && (block_beats > 0 || (model.enable && !control_in_flight)))
+      if (armed && rst_n && release_edges >= 8 && (block_beats > 0 || (model.enable && control_settled())))
         check_ready();
 
       // No new block while disabled
-      if (block_beats == 0 && !model.enable && !control_in_flight && rst_n && tok_ready)
+      if (block_beats == 0 && !model.enable && control_settled() && rst_n && tok_ready)
         fail("tok_ready high at a block boundary while CONTROL.enable is 0");
 
       if (rst_n && tok_valid && tok_ready !== 1'b1)
@@ -578,7 +749,9 @@ module ssm_engine_tb;
         tok_taken = 1'b1;
         accept_beat(tok_data);
       end
-      if (res_fire)
+      if (res_fire && length_open)
+        fail("bench: a result beat was taken before its block's length was known");
+      else if (res_fire)
         take_result(res_data);
 
       result_held = rst_n && res_valid && !res_ready;
@@ -592,7 +765,7 @@ module ssm_engine_tb;
       if (!res_ready || !rst_n) begin
         if (armed)
           disarm();
-      end else if (!armed && engine_idle()) begin
+      end else if (!armed && engine_idle() && !choice_open) begin
         armed = 1'b1;
         read_free = cycle;
         latest_free = cycle;
@@ -614,7 +787,7 @@ module ssm_engine_tb;
 
   // tok_ready comes from a register, so it moves only at an edge or as reset begins
   always @(tok_ready) begin
-    if (checks_on && rst_n && $realtime != clk_rise_time)
+    if (checks_on && stream_checks && rst_n && $realtime != clk_rise_time)
       fail("tok_ready changed between clk edges");
   end
 
@@ -727,8 +900,17 @@ module ssm_engine_tb;
   // Register port monitor, sampling at the cfg_clk edge
 
   always @(posedge cfg_clk) begin
+    if (cfg_rst_n)
+      release_cfg_edges++;
     if (checks_on) begin
       cfg_edges_since_start++;
+      if (cfg_req && !req_before)
+        request_first_edge = cfg_edges_since_start;
+    end
+    // A compute reset holds cfg_ack low even while the port has had no reset of its own
+    if (checks_on && !port_checks && cfg_edges_since_start > 2 && !rst_n && cfg_ack !== 1'b0)
+      fail("cfg_ack not low while rst_n is asserted");
+    if (checks_on && port_checks) begin
       if (cfg_edges_since_start > 2 && $isunknown(cfg_ack))
         fail("cfg_ack unknown");
       if (cfg_edges_since_start > 2 && cfg_ack !== 1'b0 && (!rst_n || !cfg_rst_n))
@@ -770,8 +952,10 @@ module ssm_engine_tb;
         fail($sformatf("STATUS idle bit read %0d, engine was %s for the whole read", value[0],
                        window_idle ? "idle" : "busy"));
     end else if (addr == ADDR_BLOCKS) begin
-      if (value < (window_blocks & 16'hFFFF) || value > (model.blocks_done & 16'hFFFF))
-        fail($sformatf("BLOCKS read %0d, expected %0d to %0d", value, window_blocks, model.blocks_done));
+      // Modulo 65536, so the window may span the wrap
+      if (((value - window_blocks) & 16'hFFFF) > model.blocks_done - window_blocks)
+        fail($sformatf("BLOCKS read %0d, expected %0d to %0d modulo 65536", value, window_blocks & 16'hFFFF,
+                       model.blocks_done & 16'hFFFF));
     end else begin
       expected_value = model.read(addr, 1'b0, 0);
       if (value != expected_value)
@@ -783,6 +967,7 @@ module ssm_engine_tb;
   task automatic cfg_access(input bit write, input int addr, input int data, input bit check,
                             output int value, output bit done);
     bit reaches_blocks;
+    bit race;
     int wait_edges;
 
     // Wait for the port half a nanosecond after the others let it go, so that the order is fixed
@@ -796,7 +981,8 @@ module ssm_engine_tb;
 
     // Keep block starts out of a write that they would sample, from the moment it is asked for, unless the
     // test lets them in
-    reaches_blocks = write && !free_order && model.write_reaches_blocks(addr, data);
+    reaches_blocks = write && !free_order && !both_outcomes && model.write_reaches_blocks(addr, data);
+    race = write && both_outcomes && model.write_reaches_blocks(addr, data);
     if (reaches_blocks)
       write_window = 1'b1;
     cfg_tick();
@@ -820,9 +1006,16 @@ module ssm_engine_tb;
     window_busy = !engine_idle();
     window_blocks = model.blocks_done;
     register_accesses++;
+    if (race) begin
+      race_write = 1'b1;
+      race_addr = addr;
+      race_data = data;
+      race_taken = 1'b0;
+    end
 
     // Acknowledge
     request_time = $realtime;
+    request_cycle = cycle;
     wait_edges = 0;
     do begin
       cfg_tick();
@@ -833,6 +1026,7 @@ module ssm_engine_tb;
     if (cfg_abandoned) begin
       cfg_active = 1'b0;
       control_in_flight = 1'b0;
+      race_write = 1'b0;
       if (reaches_blocks && !abandoned_write)
         write_window = 1'b0;
       cfg_busy = 1'b0;
@@ -842,6 +1036,7 @@ module ssm_engine_tb;
       fail($sformatf("no cfg_ack within 80 cfg_clk cycles, %s of register %0d", write ? "write" : "read", addr));
       cfg_req = 1'b0;
       cfg_active = 1'b0;
+      race_write = 1'b0;
       if (reaches_blocks)
         write_window = 1'b0;
       control_in_flight = 1'b0;
@@ -859,11 +1054,14 @@ module ssm_engine_tb;
     if (write && rdata_sample !== 16'h0000)
       fail($sformatf("cfg_rdata %h during a write acknowledge", rdata_sample));
     if (compute_reset_time < sample_time) begin
-      if (write)
+      if (write && !(race && race_taken))
         model.write(addr, data);
-      else if (check)
+      else if (!write && check)
         check_read(addr, value);
     end
+    if (race && ack_rise_time < request_time)
+      fail("bench: cfg_ack rose without its rising edge being seen");
+    race_write = 1'b0;
     if (reaches_blocks)
       write_window = 1'b0;
     control_in_flight = 1'b0;
@@ -1616,6 +1814,109 @@ module ssm_engine_tb;
     hold_at_beat = -1;
   endtask
 
+  // Start one block at the given clk cycle after cfg_req of a write rises, with both outcomes allowed. At offset -1
+  // the beat is offered at the cfg_clk edge before the request, so that the first clk edge after it takes the beat.
+  task automatic race_block(int addr, int data, int offset);
+    both_outcomes = 1'b1;
+    start_write(addr, data);
+    if (offset < 0) begin
+      @(posedge cfg_clk);
+      send(1);
+      return;
+    end
+    while (!cfg_req)
+      tick();
+    ticks(offset);
+    send(1);
+  endtask
+
+  task automatic end_race();
+    wait_port_free();
+    both_outcomes = 1'b0;
+    drain();
+    if (choice_open)
+      fail("bench: the outcome of a block inside a write was never settled");
+  endtask
+
+  // Check that blocks started in every clk cycle from the request to the acknowledge
+  task automatic check_race_cycles(string label);
+    int missing;
+    missing = 0;
+    for (int c = 1; c <= race_window && c < RACE_CYCLES; c++)
+      if (!race_cycles[c])
+        missing++;
+    note($sformatf("sequence: %s: %0d blocks started inside the write and %0d of them saw it, %0d clk cycles from cfg_req to cfg_ack",
+                   label, races_inside, races_seen, race_window));
+    if (missing != 0 || races_inside == 0 || race_window >= RACE_CYCLES)
+      fail($sformatf("%s: no block started in %0d of the %0d clk cycles of the write", label, missing, race_window));
+    races_inside = 0;
+    races_seen = 0;
+    race_window = RACE_CYCLES;
+    race_cycles = '{default: 1'b0};
+  endtask
+
+  localparam int RACE_OFFSETS = 40;
+
+  // A block whose first beat is taken between the rise of cfg_req and of cfg_ack may see the write or not. Each
+  // case below starts one block in every clk cycle of a write, on channels with saved states so that the two
+  // outcomes give different results, and the bench follows both until the results show which one occurred.
+  task automatic test_write_races();
+    // BLOCK_LEN: the block closes after 16 beats or 24, which the results show before the last 8 beats are sent
+    note("sequence: a block started in every clk cycle of a BLOCK_LEN write from 8 to 12");
+    reg_write(ADDR_CHAN_BASE, 40);
+    reg_write(ADDR_CHAN_COUNT, 3);
+    race_window = RACE_CYCLES;
+    for (int offset = -1; offset < RACE_OFFSETS; offset++) begin
+      reg_write(ADDR_BLOCK_LEN, 8);
+      ready_force_low = 1'b1;
+      hold_at_beat = 16;
+      race_block(ADDR_BLOCK_LEN, 12, offset);
+      while (!(block_beats == 16 || (block_beats == 0 && blocks_to_send == 0)))
+        tick();
+      if (length_open) begin
+        ticks(60);
+        settle_length();
+      end
+      hold_at_beat = -1;
+      ready_force_low = 1'b0;
+      end_race();
+    end
+    check_race_cycles("BLOCK_LEN");
+
+    // CHAN_COUNT: the block takes the next channel of the rotation, or CHAN_BASE after the reload
+    note("sequence: a block started in every clk cycle of a CHAN_COUNT write from 3 to 2");
+    reg_write(ADDR_BLOCK_LEN, 8);
+    for (int offset = -1; offset < RACE_OFFSETS; offset++) begin
+      reg_write(ADDR_CHAN_COUNT, 3);
+      send(1);
+      drain();
+      race_block(ADDR_CHAN_COUNT, 2, offset);
+      end_race();
+      send(1);
+      drain();
+      expect_channels("CHAN_COUNT write", channel_log.size() - 3,
+                      channel_log[channel_log.size() - 2] == 40 ? '{40, 40, 41} : '{40, 41, 40});
+    end
+    check_race_cycles("CHAN_COUNT");
+
+    // CONTROL.clear: the block starts from the channel's state or from zero, and a clear left pending goes to the
+    // next block
+    note("sequence: a block started in every clk cycle of a CONTROL write with clear");
+    reg_write(ADDR_CHAN_BASE, 44);
+    reg_write(ADDR_CHAN_COUNT, 1);
+    for (int offset = -1; offset < RACE_OFFSETS; offset++) begin
+      send(1);
+      drain();
+      if (!channel_has_state(44))
+        fail("channel 44 holds no state before the clear");
+      race_block(ADDR_CONTROL, 3, offset);
+      end_race();
+      send(1);
+      drain();
+    end
+    check_race_cycles("CONTROL.clear");
+  endtask
+
   task automatic test_sequence();
     int first;
     int base;
@@ -1787,6 +2088,8 @@ module ssm_engine_tb;
     send(8);
     drain();
     quiet_stream();
+
+    test_write_races();
 
     // A block that starts while CHAN_BASE is written may see the write or not. On channels that hold no state
     // both orders give the same results, so the model takes either. A block that started between two
@@ -2200,7 +2503,80 @@ module ssm_engine_tb;
     reg_expect(ADDR_STATUS, 1);
   endtask
 
+  // Raise a request that the given cfg_clk edge after a configuration reset is the first to see high, and check the
+  // edge at which cfg_ack rises. The port samples cfg_req from edge PORT_TAKE_EDGE on, so an earlier request is
+  // taken there, and one taken at that edge or later is acknowledged with the least latency.
+  task automatic request_after_release(int first_edge, bit write, int addr, int data);
+    int wait_edges;
+    int taken_edge;
+    int value;
+
+    wait_port_free();
+    cfg_busy = 1'b1;
+    @(posedge cfg_clk);
+    #(0.3 * cfg_period);
+    cfg_rst_n = 1'b0;
+    #(RESET_NS);
+    cfg_rst_n = 1'b1;
+    if (first_edge > 1)
+      repeat (first_edge - 1) @(posedge cfg_clk);
+    #(cfg_drive_delay);
+
+    cfg_write = write;
+    cfg_addr = addr[3:0];
+    cfg_wdata = data[15:0];
+    cfg_req = 1'b1;
+    request_time = $realtime;
+    register_accesses++;
+    wait_edges = 0;
+    do begin
+      cfg_tick();
+      wait_edges++;
+    end while (!ack_sample && wait_edges < 20);
+
+    taken_edge = first_edge > PORT_TAKE_EDGE ? first_edge : PORT_TAKE_EDGE;
+    if (write)
+      note($sformatf("handshake sweep: write first seen at cfg_clk edge %0d after the configuration reset, cfg_ack at edge %0d",
+                     first_edge, ack_rise_edge));
+    else
+      note($sformatf("handshake sweep: read first seen at cfg_clk edge %0d after the configuration reset, cfg_ack at edge %0d",
+                     first_edge, ack_rise_edge));
+    if (!ack_sample)
+      fail($sformatf("no cfg_ack for a request first seen at cfg_clk edge %0d after the configuration reset",
+                     first_edge));
+    else if (first_edge >= PORT_TAKE_EDGE && ack_rise_edge != taken_edge + ACK_EDGES_MIN)
+      fail($sformatf("request first seen at cfg_clk edge %0d after the configuration reset: cfg_ack rose at edge %0d, not %0d",
+                     first_edge, ack_rise_edge, taken_edge + ACK_EDGES_MIN));
+    else if (ack_rise_edge < taken_edge + ACK_EDGES_MIN || ack_rise_edge > taken_edge + ACK_EDGES_MAX)
+      fail($sformatf("request first seen at cfg_clk edge %0d after the configuration reset: cfg_ack rose at edge %0d, outside %0d to %0d",
+                     first_edge, ack_rise_edge, taken_edge + ACK_EDGES_MIN, taken_edge + ACK_EDGES_MAX));
+    value = int'(rdata_sample);
+    if (write)
+      model.write(addr, data);
+    else if (value != model.read(addr, 1'b0, 0))
+      fail($sformatf("request first seen at cfg_clk edge %0d after the configuration reset: register %0d read %h, expected %h",
+                     first_edge, addr, value, model.read(addr, 1'b0, 0)));
+
+    cfg_req = 1'b0;
+    wait_edges = 0;
+    do begin
+      cfg_tick();
+      wait_edges++;
+    end while (ack_sample && wait_edges < 20);
+    if (ack_sample)
+      fail("cfg_ack stayed high after cfg_req fell");
+    cfg_busy = 1'b0;
+  endtask
+
   task automatic test_handshake_sweep();
+    note("handshake sweep: requests first sampled at cfg_clk edges 1 to 4 after a configuration reset");
+    for (int first_edge = 1; first_edge <= PORT_TAKE_EDGE + 1; first_edge++) begin
+      request_after_release(first_edge, 1'b1, ADDR_BLOCK_LEN, 20 + first_edge);
+      reg_expect(ADDR_BLOCK_LEN, 20 + first_edge);
+      request_after_release(first_edge, 1'b0, ADDR_BLOCK_LEN, 0);
+    end
+    reg_expect(ADDR_STATUS, 1);
+
     note("handshake sweep: compute reset in each cycle of a write");
     for (int offset = 0; offset < 14; offset++)
       handshake_with_reset(1'b1, 1'b0, offset, 1'b1);
@@ -2225,6 +2601,282 @@ module ssm_engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // BLOCKS across its wrap at 65536 with the shortest blocks, outside the sign-off list for its 1.1 million cycles
+
+  localparam int BLOCKS_WRAP = 65536;
+  localparam int WRAP_BATCH = 8192;
+
+  task automatic test_blocks_wrap();
+    int batch;
+
+    note("blocks wrap: BLOCK_LEN 8, four channels, 65,534 blocks up to the wrap");
+    reg_write(ADDR_BLOCK_LEN, MIN_BLOCK_LEN);
+    reg_write(ADDR_CHAN_COUNT, 4);
+    quiet_stream();
+    data_mode = DATA_SMALL;
+    reader_stop = 1'b0;
+    fork
+      background_reads();
+    join_none
+    for (int sent = 0; sent < BLOCKS_WRAP - 2; sent += batch) begin
+      batch = BLOCKS_WRAP - 2 - sent < WRAP_BATCH ? BLOCKS_WRAP - 2 - sent : WRAP_BATCH;
+      send(batch);
+      wait_sent(20 * batch);
+      note($sformatf("blocks wrap: %0d blocks accepted, %0d completed", blocks_accepted, model.blocks_done));
+    end
+    drain();
+    reader_stop = 1'b1;
+    wait_port_free();
+    reg_expect(ADDR_BLOCKS, BLOCKS_WRAP - 2);
+
+    // One block at a time across the wrap
+    note("blocks wrap: one block at a time from 65,535 to 65,538");
+    for (int i = 1; i <= 4; i++) begin
+      send(1);
+      drain();
+      reg_expect(ADDR_BLOCKS, (BLOCKS_WRAP - 2 + i) % BLOCKS_WRAP);
+      reg_expect(ADDR_STATUS, 1);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets from a random start, which the simulator draws for every register of the design (own runs)
+
+  string start_resets = "both";
+
+  // Assert the resets that +start= names at their minimum length, with the design still in its start state
+  task automatic random_power_up();
+    bit compute;
+    bit configuration;
+    void'($value$plusargs("start=%s", start_resets));
+    if (start_resets != "both" && start_resets != "compute" && start_resets != "config")
+      fail($sformatf("+start= takes both, compute or config, not %s", start_resets));
+    compute = start_resets != "config";
+    configuration = start_resets != "compute";
+    note($sformatf("random start: %s at %0.0f ns from the start state",
+                   compute && configuration ? "both resets" : compute ? "rst_n alone" : "cfg_rst_n alone", RESET_NS));
+
+    // A side that no reset has reached is not judged, and the design's own assertions hold only after a compute
+    // reset. A port that no reset has reached may hold a request, which the registers carry out after the compute
+    // reset as they would one that met it, so the bench treats it as a CONTROL write in flight until it has read
+    // the registers back.
+    stream_checks = compute;
+    port_checks = configuration;
+    ready_force_low = !compute;
+    start_request = !configuration;
+    if (!compute)
+      $assertoff;
+    #0.1;
+    if (compute)
+      rst_n = 1'b0;
+    if (configuration)
+      cfg_rst_n = 1'b0;
+    checks_on = 1'b1;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    compute_resets = 0;
+    config_resets = 0;
+    ticks(8);
+  endtask
+
+  // Assert one reset alone at its minimum length and judge its side from the moment it falls
+  task automatic reset_unjudged_side(bit compute);
+    fork
+      pulse_reset(compute, !compute, 0.6);
+      begin
+        if (compute) begin
+          wait (!rst_n);
+          stream_checks = 1'b1;
+          $asserton;
+        end else begin
+          wait (!cfg_rst_n);
+          port_checks = 1'b1;
+        end
+      end
+    join
+    ready_force_low = 1'b0;
+  endtask
+
+  // Read the registers back after a compute reset that the unreset port may have followed with one access of its
+  // own, and take what that access did into the model and the expected values
+  task automatic settle_start_registers(inout int reset_values[16]);
+    int value;
+    bit done;
+    int changed;
+    int changed_addr;
+    int changed_value;
+    bit error_bit;
+
+    changed = 0;
+    changed_addr = 0;
+    changed_value = 0;
+    for (int addr = ADDR_CONTROL; addr <= ADDR_CHAN_COUNT; addr++) begin
+      cfg_access(1'b0, addr, 0, 1'b0, value, done);
+      if (value != reset_values[addr]) begin
+        changed++;
+        changed_addr = addr;
+        changed_value = value;
+      end
+    end
+    cfg_access(1'b0, ADDR_STATUS, 0, 1'b0, value, done);
+    error_bit = value[1];
+
+    if (changed + int'(error_bit) > 1) begin
+      fail($sformatf("random start: %0d registers and STATUS bit 1 changed after the compute reset, one access changes one",
+                     changed));
+    end else if (changed == 1) begin
+      note($sformatf("random start: the port's own request wrote %0d to register %0d after the compute reset",
+                     changed_value, changed_addr));
+      if (changed_addr != ADDR_CONTROL && !model.write_accepted(changed_addr, changed_value))
+        fail($sformatf("random start: register %0d holds %h, out of its range", changed_addr, changed_value));
+      model.write(changed_addr, changed_value);
+      reset_values[changed_addr] = changed_value;
+    end else if (error_bit) begin
+      note("random start: the port's own request was an ignored write, which set STATUS bit 1");
+      reg_write(ADDR_STATUS, 2);
+    end
+
+    // Such a write of CONTROL may also have left a clear pending, which reads as 0, so the bench writes one itself
+    reg_write(ADDR_CONTROL, 3);
+    reset_values[ADDR_CONTROL] = 1;
+    start_request = 1'b0;
+  endtask
+
+  task automatic test_random_start();
+    int reset_values[16];
+    int value;
+    bit done;
+    int first;
+    int second;
+
+    reset_values = '{1, 64, 0, 128, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    quiet_stream();
+    data_mode = DATA_RANDOM;
+
+    // Configuration reset alone: only the handshake can be judged, then the compute side gets its own reset
+    if (start_resets == "config") begin
+      note("random start: register port after the configuration reset, values not judged");
+      for (int addr = 0; addr < 6; addr++)
+        cfg_access(1'b0, addr, 0, 1'b0, value, done);
+      note("random start: compute reset alone");
+      reset_unjudged_side(1'b1);
+    end
+
+    // Compute reset alone: the streams are judged from the reset on, then the port gets its own reset
+    if (start_resets == "compute") begin
+      note("random start: streams after the compute reset, register port not used");
+      repeat (40) cfg_tick();
+      note("random start: configuration reset alone");
+      reset_unjudged_side(1'b0);
+      settle_start_registers(reset_values);
+    end
+
+    note("random start: registers after the resets");
+    for (int addr = 0; addr < 16; addr++)
+      reg_expect(addr, reset_values[addr]);
+
+    // Two blocks from zero states, on the first two channels of the rotation
+    note("random start: blocks on the registers after the resets");
+    first = model.chan_base;
+    second = model.chan_count == 1 ? first : (first + 1) % CHANNELS;
+    send(2);
+    drain();
+    expect_channels("first blocks after the start", 0, '{first, second});
+
+    note("random start: registers after the blocks");
+    reset_values[ADDR_BLOCKS] = 2;
+    for (int addr = 0; addr < 16; addr++)
+      reg_expect(addr, reset_values[addr]);
+
+    note("random start: traffic and resets");
+    test_resets();
+  endtask
+
+`ifdef RTL_CHECKS
+  // ---------------------------------------------------------------------------
+  // Checks of the RTL alone, left out of the sign-off runs. They reach the tiles' gated clocks inside the design,
+  // which its netlists name otherwise, and layout stitches scan_out to the chains.
+
+`define TILE_PINS(pin) {dut.u_tile7.pin, dut.u_tile6.pin, dut.u_tile5.pin, dut.u_tile4.pin, \
+                        dut.u_tile3.pin, dut.u_tile2.pin, dut.u_tile1.pin, dut.u_tile0.pin}
+
+  logic [LANES-1:0] tile_clock;
+  logic [LANES-1:0] tile_chunk;
+  logic [LANES-1:0] tile_reset_n;
+
+  assign tile_clock = `TILE_PINS(tile_clk);
+  assign tile_chunk = `TILE_PINS(chunk_valid);
+  assign tile_reset_n = `TILE_PINS(rst_n);
+
+`undef TILE_PINS
+
+  // Reference of each tile's clock gate from its pins: chunks in its ten stages, and its reset pin at the last edge
+  localparam int TILE_STAGES = 10;
+  logic [LANES-1:0][TILE_STAGES-1:0] tile_stages = '0;
+  logic [LANES-1:0] tile_reset_before = '0;
+  logic [LANES-1:0] tile_needs_edge = '0;
+  logic [LANES-1:0] tile_edge = '0;
+  bit tile_checks_armed = 1'b0;
+  bit tile_edge_checked = 1'b0;
+  longint tile_idle_cycles[LANES] = '{default: 0};
+  longint tile_idle_edges[LANES] = '{default: 0};
+
+  // A tile needs an edge while a chunk arrives or is in it, and while its reset is asserted or not yet taken
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      tile_needs_edge[lane] = tile_chunk[lane] !== 1'b0 || tile_stages[lane] != '0 || tile_reset_n[lane] !== 1'b1
+                              || !tile_reset_before[lane];
+      tile_stages[lane] = !tile_reset_before[lane] ? '0 : {tile_stages[lane][TILE_STAGES-2:0], tile_chunk[lane] === 1'b1};
+      tile_reset_before[lane] = tile_reset_n[lane] === 1'b1;
+    end
+    tile_edge_checked = tile_checks_armed;
+    if (checks_on && !rst_n)
+      tile_checks_armed = 1'b1;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_tile_clock
+    always @(posedge tile_clock[lane]) begin
+      tile_edge[lane] = 1'b1;
+      if (tile_checks_armed && $realtime != clk_rise_time)
+        fail($sformatf("idle_clock: tile %0d clock rose between clk edges", lane));
+    end
+  end
+
+  // Compare half a cycle later, once every edge of this cycle has happened
+  always @(negedge clk) begin
+    if (tile_edge_checked && !finished) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!tile_needs_edge[lane]) begin
+          tile_idle_cycles[lane]++;
+          if (tile_edge[lane]) begin
+            tile_idle_edges[lane]++;
+            fail($sformatf("idle_clock: tile %0d clocked while it holds no chunk and its reset is neither asserted nor pending",
+                           lane));
+          end
+        end else if (!tile_edge[lane]) begin
+          fail($sformatf("idle_clock: tile %0d not clocked while it holds a chunk or its reset is asserted or pending",
+                         lane));
+        end
+      end
+    end
+    tile_edge = '0;
+  end
+
+  // Tied low in the RTL, with scan_en and test_mode low
+  always @(posedge clk) begin
+    if (checks_on && scan_out !== '0)
+      fail($sformatf("scan_out is %h in function mode", scan_out));
+  end
+
+  function automatic void report_tile_clocks();
+    for (int lane = 0; lane < LANES; lane++)
+      $display("idle_clock: tile %0d edges in gaps %0d of %0d idle cycles", lane, tile_idle_edges[lane],
+               tile_idle_cycles[lane]);
+  endfunction
+`endif
+
+  // ---------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -2246,7 +2898,10 @@ module ssm_engine_tb;
     note($sformatf("test %s, seed %0d, clk %0.3f ns, cfg_clk %0.1f ns from %0.3f ns", test_name, seed, clk_period,
                    cfg_period, cfg_phase));
     run_clocks();
-    power_up();
+    if (test_name == "random_start")
+      random_power_up();
+    else
+      power_up();
 
     case (test_name)
       "workload": test_workload();
@@ -2259,6 +2914,8 @@ module ssm_engine_tb;
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
       "handshake_sweep": test_handshake_sweep();
+      "blocks_wrap": test_blocks_wrap();
+      "random_start": test_random_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2274,10 +2931,12 @@ module ssm_engine_tb;
     end_run();
   end
 
-  // Watchdog
+  // Watchdog, longer for the run across the BLOCKS wrap
   initial begin
-    #200000.0;
-    fail("watchdog: the run did not finish within 200 us");
+    real limit_us;
+    limit_us = $test$plusargs("test=blocks_wrap") ? 3000.0 : 200.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: the run did not finish within %0.0f us", limit_us));
     end_run();
   end
 

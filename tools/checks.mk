@@ -13,10 +13,14 @@ endif
 ifndef ssm_tile_RTL
 include flow/ssm_tile/block.mk
 endif
+ifndef ssm_engine_RTL
+include flow/ssm_engine/block.mk
+endif
 
 CHECKS_BUILD := $(BUILD)/checks
 
-.PHONY: checks tile-slvt tile-slvt-final engine-slvt-final tile-equiv tile-equiv-final tile-equiv-place reset-x reset-x-rtl tile-reset-x-netlist
+.PHONY: checks tile-slvt tile-slvt-final engine-slvt-final tile-equiv tile-equiv-final tile-equiv-place engine-equiv-final reset-x reset-x-rtl tile-reset-x-netlist
+.PHONY: ssm_tile-view-equiv ssm_engine-view-equiv case-view-equiv
 .PHONY: check-cases case-slvt case-equiv case-reset-x checks-clean
 .PHONY: flat-timing port-clocks check-cases-layout case-flat-timing case-port-clocks
 
@@ -62,6 +66,40 @@ tile-equiv-place: $(BUILD)/ssm_tile/3_place.odb
 
 tile-equiv-final: $(BUILD)/ssm_tile/6_final.odb
 	$(call tile_eqcheck,$(BUILD)/ssm_tile/6_final.v,$(BUILD)/ssm_tile/eqcheck_final,stitched)
+
+# Equivalence of the engine netlist with its RTL. The tiles and SRAMs are
+# compared at their pins. Scan holds scan_en and test_mode at 0, and the
+# scan outputs are taken off both designs.
+
+ENGINE_EQ_BUDGET ?= 3600
+ENGINE_LIBERTY = $(shell echo 'source flow/common/platform.tcl; source flow/ssm_engine/setup.tcl; \
+  puts [concat [liberty_files SS $$flavours] [macro_liberty_files $$macros]]' | tclsh)
+
+# $(1) netlist, $(2) work folder
+define engine_eqcheck
+	python3 tools/eqcheck_run.py --top ssm_engine --netlist $(1) --rtl $(ssm_engine_RTL) \
+	  --liberty $(ENGINE_LIBERTY) --blackbox ssm_tile \
+	  --clock clk --clock cfg_clk --hold scan_en=0 --hold test_mode=0 --scan-outputs scan_out \
+	  --budget $(ENGINE_EQ_BUDGET) --threads $(NUM_THREADS) --work $(2)
+endef
+
+engine-equiv-final: $(BUILD)/ssm_engine/6_final.odb
+	$(call engine_eqcheck,$(BUILD)/ssm_engine/6_final.v,$(BUILD)/ssm_engine/eqcheck_final)
+
+# The hand-off netlists, as make handoff collects them
+ssm_tile-view-equiv: ssm_tile-handoff
+	$(call tile_eqcheck,$(BUILD)/handoff/ssm_tile/ssm_tile.v,$(BUILD)/checks/views/ssm_tile_equiv,stitched)
+
+ssm_engine-view-equiv: ssm_engine-handoff
+	$(call engine_eqcheck,$(BUILD)/handoff/ssm_engine/ssm_engine.v,$(BUILD)/checks/views/ssm_engine_equiv)
+
+# The engine's hand-off netlist with one gate changed
+case-view-equiv: ssm_engine-handoff
+	@mkdir -p $(BUILD)/checks/views/cases
+	sed -f tests/cases/views/and_to_or.sed $(BUILD)/handoff/ssm_engine/ssm_engine.v > $(BUILD)/checks/views/cases/ssm_engine.v
+	! cmp -s $(BUILD)/handoff/ssm_engine/ssm_engine.v $(BUILD)/checks/views/cases/ssm_engine.v
+	@mkdir -p $(CASES_BUILD)
+	$(call expect_failure,view_equiv,1,FAIL ssm_engine not equivalent,$(call engine_eqcheck,$(BUILD)/checks/views/cases/ssm_engine.v,$(BUILD)/checks/views/cases/ssm_engine_equiv))
 
 # Reset X simulation
 

@@ -74,6 +74,10 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--hold", action="append", default=[], help="input held at a constant, NAME=VALUE")
     parser.add_argument("--scan-outputs", nargs="*", default=[], help="outputs that scan stitching rewired")
+    parser.add_argument("--blackbox", nargs="*", default=[], help="hardened blocks, compared at their pins")
+    parser.add_argument("--reset", action="append", default=[], help="reset input and its active value, NAME=VALUE")
+    parser.add_argument("--reset-cycles", type=int, default=4, help="clock ticks for which the reset is held")
+    parser.add_argument("--unset-registers", help="what registers that no reset sets may power up as")
     parser.add_argument("--work", required=True)
     parser.add_argument("--template", default=os.path.join(os.path.dirname(__file__), "eqcheck_job.yaml"))
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
@@ -95,6 +99,8 @@ def main():
         command += ["--lib", path]
     for port in args.scan_outputs:
         command += ["--remove-port", port]
+    for module in args.blackbox:
+        command += ["--blackbox", module]
     command += args.rtl
     say("writing the reference")
     code, seconds = run(command, os.path.join(work, "ref.log"))
@@ -124,6 +130,18 @@ def main():
         shutil.copytree(args.stages, os.path.join(work, "in", "stages"))
         hints = ["in/stages"]
 
+        # Each stage names the hardened blocks without defining them, and the
+        # checker reads a stage alone, so add the blocks' ports to each one
+        if args.blackbox:
+            with open(os.path.join(work, "in", "ref.v.boxes")) as handle:
+                boxes = handle.read()
+            folder = os.path.join(work, "in", "stages")
+            for name in sorted(os.listdir(folder)):
+                if name.endswith(".v"):
+                    with open(os.path.join(folder, name), "a") as handle:
+                        handle.write("\n" + boxes)
+            say(f"ports of {', '.join(args.blackbox)} added to each stage")
+
     # Fill in the job
     constants = []
     for item in args.hold:
@@ -146,6 +164,11 @@ def main():
     # Several clocks leave glitches and crossings to the crossing check
     if len(args.clock) > 1:
         job += "control_rule: off\n"
+    if args.reset:
+        job += "reset: {" + ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset)) + "}\n"
+        job += f"reset_cycles: {args.reset_cycles}\n"
+    if args.unset_registers:
+        job += f"unset_registers: {args.unset_registers}\n"
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write(job)
 

@@ -15,8 +15,9 @@ include tools/scan_shift.mk
 include $(sort $(wildcard flow/*/block.mk))
 
 BLOCKS := $(patsubst flow/%/block.mk,%,$(sort $(wildcard flow/*/block.mk)))
-# Scripts that every stage sources; the ECO stage script is keyed by its own stage alone
-COMMON_TCL := $(filter-out flow/common/eco.tcl,$(sort $(wildcard flow/common/*.tcl)))
+# Scripts that every stage sources; the ECO and hand-off scripts are keyed by
+# their own steps alone
+COMMON_TCL := $(filter-out flow/common/eco.tcl flow/common/handoff.tcl,$(sort $(wildcard flow/common/*.tcl)))
 
 .PHONY: all FORCE
 all: $(foreach block,$(BLOCKS),$(block)-final)
@@ -95,7 +96,34 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key
 	  -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/$(1)/logs/6_gds.log > /dev/null
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-views $(1)-picture $(1)-clean
+# Hand-off netlists and the constraints of each mode, one session each
+$(1)_MODES := $$(patsubst constraints/$(1)_%.sdc,%,$$($(1)_SDC))
+
+$(BUILD)/$(1)/handoff.key: $(BUILD)/$(1)/6_final.odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/common/handoff.tcl $(COMMON_TCL) flow/$(1)/setup.tcl $$($(1)_SDC) $(PNR_HOOKS) $$($(1)_INPUTS),$(PNR_VERSION))
+
+$(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff.key
+	@mkdir -p $(BUILD)/$(1)/handoff $(BUILD)/$(1)/logs
+	for mode in netlist $$($(1)_MODES); do \
+	  $$($(1)_ENV) HANDOFF_MODE=$$$$mode HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc HANDOFF_DIR=$(BUILD)/$(1)/handoff \
+	    $(PNR) flow/common/handoff.tcl 2>&1 | tee $(BUILD)/$(1)/logs/8_handoff_$$$$mode.log | grep '^flow:' || exit 1; \
+	done
+
+# The merged stream again, with each shape once
+$(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds flow/common/handoff_stream.py
+	@mkdir -p $$(@D)
+	klayout -zz -rd source=$$< -rd target=$$@ -r flow/common/handoff_stream.py
+
+# Every view of the level in one folder
+$(BUILD)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1).gds
+	rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
+	cp $(BUILD)/$(1)/handoff/* $(BUILD)/$(1)/views/* $(BUILD)/handoff/$(1)/
+	cp $(BUILD)/$(1)/6_final.spef $(BUILD)/handoff/$(1)/$(1).spef
+	@echo "handoff: $(1) in $(BUILD)/handoff/$(1)"
+
+$(1)-handoff: $(1)-final $(BUILD)/handoff/$(1)/$(1).lef
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-views $(1)-handoff $(1)-picture $(1)-clean
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
@@ -109,7 +137,7 @@ $(1)-clean:
 	rm -rf $(BUILD)/$(1)
 
 # Short names, such as tile-place
-$(foreach stage,synth floorplan place cts route final eco views picture clean,$(eval .PHONY: $$($(1)_ALIAS)-$(stage))$(eval $$($(1)_ALIAS)-$(stage): $(1)-$(stage)))
+$(foreach stage,synth floorplan place cts route final eco views handoff picture clean,$(eval .PHONY: $$($(1)_ALIAS)-$(stage))$(eval $$($(1)_ALIAS)-$(stage): $(1)-$(stage)))
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -192,17 +220,129 @@ ci-early: tile-place engine-synth
 ci-checks: tile-slvt reset-x-rtl check-cases bench-cases bench-own
 
 # Hand-off views for chip integration: GDS, LEF, Liberty per corner,
-# netlist, parasitics and constraints of each level
+# netlists, parasitics and the constraints of each mode, of each level
 HANDOFF_BLOCKS ?= $(BLOCKS)
 
 .PHONY: handoff
-handoff: $(foreach block,$(HANDOFF_BLOCKS),$(block)-final $(block)-views)
-	@for block in $(HANDOFF_BLOCKS); do \
-	  mkdir -p $(BUILD)/handoff/$$block; \
-	  cp $(BUILD)/$$block/6_final.gds $(BUILD)/$$block/6_final.v $(BUILD)/$$block/6_final.spef \
-	     $(BUILD)/$$block/6_final.sdc $(BUILD)/$$block/views/* $(BUILD)/handoff/$$block/; \
-	  echo "handoff: $$block in $(BUILD)/handoff/$$block"; \
+handoff: $(foreach block,$(HANDOFF_BLOCKS),$(block)-handoff)
+
+# Checks of each level's views as the level above uses them: the abstract
+# and the stream against the routed layout, both read into the router and
+# the timer, the models against sign-off's port timing, and the netlist
+# against the RTL. The timing check needs a sign-off run of the same layout,
+# at least its slack group.
+HANDOFF := $(BUILD)/handoff
+VIEW_BUILD := $(BUILD)/checks/views
+VIEW_TOLERANCE_PS ?= 10
+ssm_tile_SIGNOFF ?= $(BUILD)/signoff/ssm_tile
+ssm_engine_SIGNOFF ?= $(BUILD)/signoff/ssm_engine
+
+# The DIEAREA layer of the platform's stream layer map
+VIEW_OUTLINE_LAYER := 235/0
+
+# $(1) block: the technology LEF, then the LEF of every master
+view_lefs = $(shell BLOCK=$(1) tclsh flow/common/files.tcl lef)
+# $(1) block, $(2) corner: the Liberty of every master
+view_cells = $(shell echo 'source flow/common/platform.tcl; source flow/$(1)/setup.tcl; \
+  puts [concat [liberty_files $(2) $$flavours] [macro_liberty_files $$macros] [block_liberty_files $$blocks $(2)]]' | tclsh)
+
+# $(1) block, $(2) abstract, $(3) stream, $(4) model of each corner, as CORNER=FILE
+lef_check = python3 checks/lef_check.py --block $(1) --lef $(2) --def $(BUILD)/$(1)/6_final.def \
+  --tech-lef $(firstword $(call view_lefs,$(1))) --cell-lef $(wordlist 2,999,$(call view_lefs,$(1)))
+gds_check = python3 checks/gds_check.py --block $(1) --gds $(3) --lef $(HANDOFF)/$(1)/$(1).lef \
+  --def $(BUILD)/$(1)/6_final.def --outline-layer $(VIEW_OUTLINE_LAYER) --reference $(BUILD)/$(1)/6_final.gds \
+  $(if $($(1)_GDS_FILES),--hardened $(foreach file,$($(1)_GDS_FILES),$(notdir $(patsubst %/,%,$(dir $(file))))=$(HANDOFF)/$(notdir $(patsubst %/,%,$(dir $(file))))/$(notdir $(patsubst %/,%,$(dir $(file)))).gds))
+view_read = python3 checks/view_read.py --block $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+  --tech-lef $(firstword $(call view_lefs,$(1))) --lef $(2) --liberty $(4) --router "$(PNR)" --work $(VIEW_BUILD)/$(1)_read
+view_timing = python3 checks/liberty_timing.py --block $(1) --netlist $(HANDOFF)/$(1)/$(1).v --model $(4) \
+  --cells $(foreach corner,SS TT FF,$(addprefix $(corner)=,$(call view_cells,$(1),$(corner)))) \
+  --sdc constraints/$(1)_func.sdc --signoff $($(1)_SIGNOFF) --group $($(1)_PORT_GROUPS) \
+  --tolerance-ps $(VIEW_TOLERANCE_PS) --router "$(PNR)" --work $(VIEW_BUILD)/$(1)_timing
+
+view_models = $(foreach corner,SS TT FF,$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+
+define view_checks
+.PHONY: $(1)-view-lef $(1)-view-gds $(1)-view-read $(1)-view-timing
+$(1)-view-lef: $(1)-handoff
+	$$(call lef_check,$(1),$(HANDOFF)/$(1)/$(1).lef)
+
+$(1)-view-gds: $(1)-handoff $$(foreach file,$$($(1)_GDS_FILES),$$(notdir $$(patsubst %/,%,$$(dir $$(file))))-handoff)
+	$$(call gds_check,$(1),,$(HANDOFF)/$(1)/$(1).gds)
+
+$(1)-view-read: $(1)-handoff
+	$$(call view_read,$(1),$(HANDOFF)/$(1)/$(1).lef,,$$(call view_models,$(1)))
+
+$(1)-view-timing: $(1)-handoff
+	$$(call view_timing,$(1),,,$$(call view_models,$(1)))
+
+# Short names, such as tile-view-lef
+$$(foreach check,lef gds read timing equiv,$$(eval .PHONY: $$($(1)_ALIAS)-view-$$(check))$$(eval $$($(1)_ALIAS)-view-$$(check): $(1)-view-$$(check)))
+endef
+
+$(foreach block,$(BLOCKS),$(eval $(call view_checks,$(block))))
+
+VIEW_CHECKS := $(foreach block,$(HANDOFF_BLOCKS),$(foreach check,lef gds read timing equiv,$(block)-view-$(check)))
+
+# Run every check of the views, then count them
+.PHONY: handoff-check
+handoff-check: handoff
+	@mkdir -p $(VIEW_BUILD) && rm -f $(VIEW_BUILD)/*.result
+	-@for check in $(VIEW_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(VIEW_BUILD)/$$check.log 2>&1; then result=pass; else result=fail; fi; \
+	  echo $$result > $(VIEW_BUILD)/$$check.result; \
+	  grep -hE '^[a-z_]+: (PASS|FAIL) ' $(VIEW_BUILD)/$$check.log | tail -n 1 || tail -n 3 $(VIEW_BUILD)/$$check.log; \
+	  echo "handoff-check: $$check $$result, log $(VIEW_BUILD)/$$check.log"; \
 	done
+	@passed=$$(cat $(VIEW_BUILD)/*.result | grep -c pass); failed=$$(cat $(VIEW_BUILD)/*.result | grep -c fail); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Bad inputs of the view checks, each of which its check must fail with the
+# message named
+
+# $(1) case, $(2) line that the log must hold, $(3) command
+define view_case
+	@mkdir -p $(VIEW_BUILD)/cases
+	@echo "case: $(1), the check must fail"
+	@( $(3) ) > $(VIEW_BUILD)/cases/$(1).log 2>&1; code=$$?; \
+	  grep -F -m 3 '$(2)' $(VIEW_BUILD)/cases/$(1).log; \
+	  if [ $$code -ne 0 ] && grep -q -F '$(2)' $(VIEW_BUILD)/cases/$(1).log; then \
+	    echo "case: $(1) failed as it must"; \
+	  else \
+	    tail -n 20 $(VIEW_BUILD)/cases/$(1).log; echo "case: $(1) gave exit $$code, see $(VIEW_BUILD)/cases/$(1).log"; exit 1; \
+	  fi
+endef
+
+.PHONY: view-cases case-view-lef case-view-gds case-view-read case-view-timing case-view-equiv
+view-cases:
+	@$(MAKE) --no-print-directory -k case-view-lef case-view-gds case-view-read case-view-timing case-view-equiv \
+	  && echo "view-cases: every check failed on its bad input" || { echo "view-cases: FAIL, a check passed a bad input"; exit 1; }
+
+# The top's abstract with the notch open on M8
+case-view-lef: ssm_engine-handoff
+	@mkdir -p $(VIEW_BUILD)/cases
+	sed -f tests/cases/views/notch_open.sed $(HANDOFF)/ssm_engine/ssm_engine.lef > $(VIEW_BUILD)/cases/ssm_engine.lef
+	! cmp -s $(HANDOFF)/ssm_engine/ssm_engine.lef $(VIEW_BUILD)/cases/ssm_engine.lef
+	$(call view_case,view_lef,FAIL notch open on M8,$(call lef_check,ssm_engine,$(VIEW_BUILD)/cases/ssm_engine.lef))
+
+# The top's stream with the tile cell cleared
+case-view-gds: ssm_engine-handoff ssm_tile-handoff
+	@mkdir -p $(VIEW_BUILD)/cases
+	klayout -zz -rd source=$(HANDOFF)/ssm_engine/ssm_engine.gds -rd target=$(VIEW_BUILD)/cases/ssm_engine.gds \
+	  -r tests/cases/views/empty_tile.py
+	$(call view_case,view_gds,FAIL hardened block ssm_tile is empty,$(call gds_check,ssm_engine,,$(VIEW_BUILD)/cases/ssm_engine.gds))
+
+# The tile's abstract with one pin on a layer that the technology lacks
+case-view-read: ssm_tile-handoff
+	@mkdir -p $(VIEW_BUILD)/cases
+	sed -f tests/cases/views/pin_layer.sed $(HANDOFF)/ssm_tile/ssm_tile.lef > $(VIEW_BUILD)/cases/ssm_tile.lef
+	! cmp -s $(HANDOFF)/ssm_tile/ssm_tile.lef $(VIEW_BUILD)/cases/ssm_tile.lef
+	$(call view_case,view_read,FAIL the router read 323 pins,$(call view_read,ssm_tile,$(VIEW_BUILD)/cases/ssm_tile.lef,,$(call view_models,ssm_tile)))
+
+# The tile's fast model in place of the slow one
+case-view-timing: ssm_tile-handoff
+	@mkdir -p $(VIEW_BUILD)/cases
+	sed -f tests/cases/views/fast_as_slow.sed $(HANDOFF)/ssm_tile/ssm_tile_FF.lib > $(VIEW_BUILD)/cases/ssm_tile_SS.lib
+	$(call view_case,view_timing,FAIL SS feed input setup,$(call view_timing,ssm_tile,,,SS=$(VIEW_BUILD)/cases/ssm_tile_SS.lib))
 
 # Every level from this checkout to GDS, its whole sign-off run, then the
 # project's own checks, flat timing among them, on sign-off's layouts;

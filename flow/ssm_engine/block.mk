@@ -17,3 +17,6 @@ ssm_engine_floorplan_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/pdn.t
 ssm_engine_place_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/scan_chains.tcl
 ssm_engine_clock_INPUTS := flow/ssm_engine/figures.tcl
 ssm_engine_route_INPUTS := flow/ssm_engine/figures.tcl
+
+# Port groups of the hand-off timing check
+ssm_engine_PORT_GROUPS := token=tok_* result=res_* register=cfg_* scan=scan_*

@@ -353,4 +353,4 @@ signoff: handoff
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
-	  bench-own bench-cases
+	  bench-own bench-cases handoff-check view-cases

@@ -349,8 +349,10 @@ case-view-timing: ssm_tile-handoff
 # outside CI
 .PHONY: signoff
 signoff: handoff
-	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS)
-	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS)
+	@status=0; \
+	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) || status=1; \
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
-	  bench-own bench-cases handoff-check view-cases
+	  bench-own bench-cases handoff-check view-cases || status=1; \
+	exit $$status

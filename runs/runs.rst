@@ -270,3 +270,14 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - not run
      - 2,659 um2
      - engine-07.rst
+   * - T8
+     - ssm_tile
+     - 3e9ab74 + testbench in progress
+     - whole sign-off on a new machine, same layout as T5, SIGNOFF PASS
+     - +36.0 (flow), sign-off as T5
+     - 0
+     - +10.9 (flow)
+     - 0
+     - 0
+     - 2,659 um2, 9,848 cells
+     - none

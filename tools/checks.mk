@@ -71,14 +71,14 @@ tile-equiv-final: $(BUILD)/ssm_tile/6_final.odb
 # compared at their pins. Scan holds scan_en and test_mode at 0, and the
 # scan outputs are taken off both designs.
 
-ENGINE_EQ_BUDGET ?= 3600
+ENGINE_EQ_BUDGET ?= 1800
 ENGINE_LIBERTY = $(shell echo 'source flow/common/platform.tcl; source flow/ssm_engine/setup.tcl; \
   puts [concat [liberty_files SS $$flavours] [macro_liberty_files $$macros]]' | tclsh)
 
 # $(1) netlist, $(2) work folder
 define engine_eqcheck
 	python3 tools/eqcheck_run.py --top ssm_engine --netlist $(1) --rtl $(ssm_engine_RTL) \
-	  --liberty $(ENGINE_LIBERTY) --blackbox ssm_tile \
+	  --liberty $(ENGINE_LIBERTY) --stages $(BUILD)/ssm_engine/synth_stages --blackbox ssm_tile \
 	  --clock clk --clock cfg_clk --hold scan_en=0 --hold test_mode=0 --scan-outputs scan_out \
 	  --budget $(ENGINE_EQ_BUDGET) --threads $(NUM_THREADS) --work $(2)
 endef

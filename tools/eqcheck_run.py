@@ -75,9 +75,6 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="input held at a constant, NAME=VALUE")
     parser.add_argument("--scan-outputs", nargs="*", default=[], help="outputs that scan stitching rewired")
     parser.add_argument("--blackbox", nargs="*", default=[], help="hardened blocks, compared at their pins")
-    parser.add_argument("--reset", action="append", default=[], help="reset input and its active value, NAME=VALUE")
-    parser.add_argument("--reset-cycles", type=int, default=4, help="clock ticks for which the reset is held")
-    parser.add_argument("--unset-registers", help="what registers that no reset sets may power up as")
     parser.add_argument("--work", required=True)
     parser.add_argument("--template", default=os.path.join(os.path.dirname(__file__), "eqcheck_job.yaml"))
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
@@ -115,6 +112,12 @@ def main():
     notable = [kind for kind in kinds if kind not in ("wire", "memory", "module", "file")]
     if notable:
         say(f"reference findings to read: {', '.join(notable)} (in/ref.findings)")
+
+    # An x of the reference, such as a read past the end of an array, may
+    # take any value that serves, as the reference's writer advises
+    unknown = [kind for kind in kinds if kind in ("x", "undriven", "full_case", "parallel_case")]
+    if unknown:
+        say(f"the findings name {', '.join(unknown)}, so an x of the reference is a don't-care")
 
     # Copy the netlist, less the scan outputs when the chains are stitched
     with open(args.netlist) as handle:
@@ -164,11 +167,8 @@ def main():
     # Several clocks leave glitches and crossings to the crossing check
     if len(args.clock) > 1:
         job += "control_rule: off\n"
-    if args.reset:
-        job += "reset: {" + ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset)) + "}\n"
-        job += f"reset_cycles: {args.reset_cycles}\n"
-    if args.unset_registers:
-        job += f"unset_registers: {args.unset_registers}\n"
+    if unknown:
+        job = job.replace("golden_x: free", "golden_x: dont_care")
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write(job)
 

@@ -6,32 +6,110 @@ This page is for the chip team that places the engine. The engine is delivered a
 Views
 -----
 
-``make handoff`` builds every level from this checkout and collects its views in ``build/handoff/LEVEL/``:
+``make handoff`` collects the views of each level in ``build/handoff/LEVEL/``, where LEVEL is ``ssm_tile`` or ``ssm_engine``. Every view is written from the routed database of the level, so the two levels' views describe the same layout that sign-off judged.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``6_final.gds``
-     - layout, cells merged, pins on their layers
+   * - ``LEVEL.gds``
+     - layout with every cell merged, the engine's with the tile's layout inside
    * - ``LEVEL.lef``
-     - abstract with pins and obstructions, metal up to the level's top layer
+     - abstract with pins and obstructions
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - timing views, one corner each, written in a session of its own
-   * - ``6_final.v``
-     - routed netlist with scan stitched, fill and tap cells included
-   * - ``6_final.spef``
-     - extracted parasitics
-   * - ``6_final.sdc``
-     - the function-mode constraints as the layout was timed
+     - timing models, each written in a session with only its own corner loaded
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - routed netlist with scan stitched, without and with the supply connections
+   * - ``LEVEL.spef``
+     - parasitics of the routed layout
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as sign-off reads them, with the port budgets resolved against a register clock pin near the mean clock arrival
 
-The timing views are written from constraints without a driving cell on the clock port, so that the view does not count a driver that your own tree replaces. Figures that rest on the SRAMs' Liberty views are estimates, because those views are typical only.
+The engine is an L, which LEF cannot draw as a macro's outline. Its LEF gives the enclosing rectangle of 396.144 x 161.46 um as ``SIZE`` and obstructs the notch on every routing layer, M1 to M9 and Pad, so your router keeps its wires out of it. Note that a block that you place in the notch overlaps the engine's rectangle and obstruction, so your placer must allow that overlap. The GDS holds the L itself as the outline polygon on layer 235/0.
+
+The merge that builds each level's stream reads the platform's cells and then the tile's stream, which holds them again, and the reader adds the second copy to the first. The hand-off stream drops every repeated shape (18,611 in the engine, 370 in the tile, some of them in the platform's own cells), and the check below shows that each of its cells holds the same distinct shapes and instances as the stream that sign-off judged. The three SRAM cells are empty in both levels' streams, because the platform ships them as stubs, so you must merge their layouts yourself.
+
+Checks
+------
+
+``make handoff-check`` checks the views as the level above uses them, and ``make view-cases`` runs each check on a bad input from ``tests/cases/views``. The timing check needs a sign-off run of the same layout with at least its slack group, named by ``ssm_tile_SIGNOFF`` and ``ssm_engine_SIGNOFF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Compares
+     - Tile
+     - Engine
+     - Bad input
+   * - ``LEVEL-view-lef``
+     - LEF against the routed DEF: size and origin, the notch on every routing layer, every pin's name, direction, use, layer and shapes, and obstructions over every wire, via, pin and cell layer of the layout
+     - pass, 323 pins
+     - pass, 1,139 pins, notch closed on 10 layers
+     - notch open on M8: fails
+   * - ``LEVEL-view-gds``
+     - GDS: one top cell of the level's name, its box against the LEF outline, the outline polygon against the die, nothing in the notch, every placed master present, each shape once, the same geometry as the routed stream, and the tile inside the engine against the tile's own stream
+     - pass, 153 masters
+     - pass, 189 masters, 3 empty SRAM stubs, 164 cells under the tile alike
+     - tile cell cleared: fails
+   * - ``LEVEL-view-read``
+     - the LEF read by the router beside the technology LEF and one instance placed in a scratch design, and each model read alone by the timer with its cell, pins and arcs reported, failing on any warning
+     - pass
+     - pass
+     - a pin on M10: fails
+   * - ``LEVEL-view-timing``
+     - each corner's model in a scratch design with sign-off's port constraints, against sign-off's worst port slacks of each group, within 10 ps
+     - inputs pass, outputs fail at SS and TT
+     - inputs pass, outputs fail at every corner
+     - fast model as slow: fails
+   * - ``LEVEL-view-equiv``
+     - the hand-off netlist against the RTL with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs removed, the engine with the tiles and SRAMs compared at their pins
+     - pass, 5.5 s
+     - pass, 21 s
+     - one AND made an OR: fails
+
+The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does, so the inputs agree within 10 ps at every corner. The models' clock-to-output arcs do not. Against sign-off, the worst output hold slack that a model gives is too high by up to 14 ps in the tile and 35 ps in the engine (result outputs at SS), and the worst output setup slack by up to 12 ps and 30 ps. Both errors are optimistic. Until the models are mended, add that much margin at the engine's outputs, or time the outputs flat with the engine's netlist and parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine outputs at SS
+     - Sign-off slack (ps)
+     - Model slack (ps)
+   * - token, clock to output
+     - 360.0
+     - 377.1
+   * - token, hold
+     - 190.6
+     - 223.4
+   * - result, clock to output
+     - 237.4
+     - 254.3
+   * - result, hold
+     - 189.6
+     - 224.7
+   * - register port, hold
+     - 156.4
+     - 175.4
+   * - scan, clock to output
+     - 179.4
+     - 209.9
+
+Not checked
+-----------
+
+* the shift-mode timing of the models, and the reset inputs, which have no clocked budget
+* the SDC files of each mode, which are written from the constraints that sign-off reads but were not read back
+* the SPEF, the netlist with supply connections, and the routability of the abstract beyond one placed instance
+* DRC and LVS of the hand-off streams, which hold the geometry of the streams that sign-off judged
+* the SRAMs' layouts, which the streams lack
+* glitches and crossings in the engine's equivalence proof, which runs with two clocks, and every x of the RTL, such as a read past the end of the result FIFO, which the proof takes as any value that serves
 
 Outline and pins
 ----------------
 
-The engine is an L: the die rectangle less its north-east corner, 40% of the width and 40% of the height, where the discretization block abuts. The token stream's 962 pins lie along the notch's lower edge in lane order, lane 0 at the west end, so that the discretization block's lanes meet them without crossing. The result stream is on the west edge beside the spine. The register port, clocks, resets and scan pins are on the south edge. The exact outline and pin places are in the LEF.
+The engine is an L: the die rectangle less its north-east corner, 40% of the width and 40% of the height, where the discretization block abuts. The token stream's 962 pins lie along the notch's lower edge in lane order, lane 0 at the west end, so that the discretization block's lanes meet them without crossing. The result stream is on the west edge beside the spine. The register port, clocks, resets and scan pins are on the south edge. The die is 396.144 x 161.460 um with its origin at the south-west corner, and the notch is the rectangle from (237.708, 96.930) to the north-east corner. The token pins lie on the notch's lower edge (y = 96.93 um) from x = 258.2 to 362.4 um, ``tok_valid`` and most of ``tok_data`` on M5 and the rest on M7. The result pins are on M4 on the west edge from y = 87.2 to 111.5 um. The register port, ``clk``, ``cfg_clk``, both resets, ``test_mode``, ``scan_en`` and the 64 scan pins are on M7 on the south edge from x = 2.3 to 214.2 um. The supply pins are the M9 straps of both rails. The exact pin shapes are in the LEF.
 
 The tile is 43.20 x 61.56 um with every signal pin on M5 along its north edge. In the engine the upper row of tiles is mirrored about the x axis, so that every tile faces the spine between the rows.
 
@@ -52,7 +130,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-Both resets are synchronized inside the engine, so you can drive them from any source. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 261 ps at SS, 194 ps at TT and 157 ps at FF from ``clk`` (``cfg_clk``: 66, 46 and 36 ps), in run E9e. The SRAMs and the token port's registers hang on an early branch from the root that leads that mean by 44 to 51 ps at SS and about 22 ps at FF, so the token inputs' hold needs no delay outside the engine: drive them with a least delay of 0 from your clock at the engine's pin. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------

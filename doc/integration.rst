@@ -130,7 +130,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-The clock reaches the engine's registers at a mean of 261 ps at SS, 194 ps at TT and 157 ps at FF from ``clk`` (``cfg_clk``: 66, 46 and 36 ps), in run E9e. The SRAMs and the token port's registers hang on an early branch from the root that leads that mean by 44 to 51 ps at SS and about 22 ps at FF, so the token inputs' hold needs no delay outside the engine: drive them with a least delay of 0 from your clock at the engine's pin. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 261 ps at SS, 194 ps at TT and 157 ps at FF from ``clk`` (``cfg_clk``: 66, 46 and 36 ps), in run E9e. The SRAMs and the token port's registers hang on an early branch from the root that leads that mean by 44 to 51 ps at SS and about 22 ps at FF, and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------

@@ -233,7 +233,10 @@ handoff: $(foreach block,$(HANDOFF_BLOCKS),$(block)-handoff)
 # at least its slack group.
 HANDOFF := $(BUILD)/handoff
 VIEW_BUILD := $(BUILD)/checks/views
+# A model's slack may lie 10 ps above sign-off's (optimistic) and 25 ps below
+# (pessimistic, which costs the level above margin but hides no miss)
 VIEW_TOLERANCE_PS ?= 10
+VIEW_PESSIMISM_PS ?= 25
 ssm_tile_SIGNOFF ?= $(BUILD)/signoff/ssm_tile
 ssm_engine_SIGNOFF ?= $(BUILD)/signoff/ssm_engine
 
@@ -257,7 +260,7 @@ view_read = python3 checks/view_read.py --block $(1) --netlist $(HANDOFF)/$(1)/$
 view_timing = python3 checks/liberty_timing.py --block $(1) --netlist $(HANDOFF)/$(1)/$(1).v --model $(4) \
   --cells $(foreach corner,SS TT FF,$(addprefix $(corner)=,$(call view_cells,$(1),$(corner)))) \
   --sdc constraints/$(1)_func.sdc --signoff $($(1)_SIGNOFF) --group $($(1)_PORT_GROUPS) \
-  --tolerance-ps $(VIEW_TOLERANCE_PS) --router "$(PNR)" --work $(VIEW_BUILD)/$(1)_timing
+  --tolerance-ps $(VIEW_TOLERANCE_PS) --pessimism-ps $(VIEW_PESSIMISM_PS) --router "$(PNR)" --work $(VIEW_BUILD)/$(1)_timing
 
 view_models = $(foreach corner,SS TT FF,$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 

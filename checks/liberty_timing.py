@@ -23,7 +23,7 @@ def names(field):
 def read_signoff(path):
     """Constraints and slacks that a sign-off run recorded for one mode and corner."""
     run = {"clocks": {}, "uncertainty": {}, "reference": {}, "input": {}, "output": {}, "drivers": {}, "loads": {},
-           "cases": {}, "slacks": [], "pins": {}}
+           "cases": {}, "derates": {}, "slacks": [], "pins": {}}
     try:
         handle = open(path)
     except OSError as error:
@@ -54,6 +54,10 @@ def read_signoff(path):
                 elif command == "set_load":
                     for port in names(words[-1]):
                         run["loads"][port] = float(words[-2])
+                elif command == "set_timing_derate" and len(words) == 2:
+                    # The derate of every cell and net, which the level above applies to the model's arcs
+                    # too; the derates of named cells name none that the model holds
+                    run["derates"][words[0].lstrip("-")] = float(words[1])
                 elif command == "set_case_analysis":
                     for port in names(words[-1]):
                         run["cases"][port] = words[0]
@@ -72,6 +76,8 @@ def write_constraints(run, arrivals, path):
             if (side, name) in run["uncertainty"]:
                 lines.append(f"set_clock_uncertainty -{side} {run['uncertainty'][(side, name)] * 1000:.3f} [get_clocks {name}]")
     lines.append("set_propagated_clock [all_clocks]")
+    for side, value in sorted(run["derates"].items()):
+        lines.append(f"set_timing_derate -{side} {value:.6f}")
     for port, (cell, pin) in sorted(run["drivers"].items()):
         lines.append(f"set_driving_cell -lib_cell {cell} -pin {pin} [get_ports {{{port}}}]")
     for port, load in sorted(run["loads"].items()):
@@ -126,7 +132,10 @@ def main():
     parser.add_argument("--signoff", required=True, help="a sign-off run's folder")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--group", nargs="+", required=True, metavar="NAME=PATTERN,...")
-    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--tolerance-ps", type=float, required=True,
+                        help="how far a model's slack may lie above sign-off's (optimistic)")
+    parser.add_argument("--pessimism-ps", type=float, required=True,
+                        help="how far a model's slack may lie below sign-off's (pessimistic)")
     parser.add_argument("--router", required=True, help="command line that runs a Tcl script in the timer")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -234,12 +243,13 @@ def main():
                     rows.append((corner, name, direction, kind, len(both), signoff_worst, model_worst))
 
     # Side by side
-    say(f"worst slack in ps, {args.mode} mode, tolerance {args.tolerance_ps:g} ps")
+    say(f"worst slack in ps, {args.mode} mode, model within {args.tolerance_ps:g} ps above and "
+        f"{args.pessimism_ps:g} ps below sign-off")
     say(f"{'corner':6} {'group':10} {'ports':6} {'check':13} {'count':>5} {'sign-off':>9} {'model':>9} {'model-so':>9}  result")
     for corner, name, direction, kind, count, signoff_worst, model_worst in rows:
         difference = (model_worst - signoff_worst) * 1000
         check = f"{kind}" if direction == "input" else ("clock to out" if kind == "setup" else "out hold")
-        verdict = "ok" if abs(difference) <= args.tolerance_ps else "FAIL"
+        verdict = "ok" if -args.pessimism_ps <= difference <= args.tolerance_ps else "FAIL"
         say(f"{corner:6} {name:10} {direction:6} {check:13} {count:5d} {signoff_worst * 1000:9.1f} "
             f"{model_worst * 1000:9.1f} {difference:9.1f}  {verdict}")
         if verdict != "ok":
@@ -252,7 +262,8 @@ def main():
     if failures:
         say(f"FAIL {args.block}: {len(failures)} faults")
         return 1
-    say(f"PASS {args.block}: {len(rows)} group figures within {args.tolerance_ps:g} ps of sign-off")
+    say(f"PASS {args.block}: {len(rows)} group figures within {args.tolerance_ps:g} ps above and "
+        f"{args.pessimism_ps:g} ps below sign-off")
     return 0
 
 

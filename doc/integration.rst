@@ -59,9 +59,9 @@ Checks
      - pass
      - a pin on M10: fails
    * - ``LEVEL-view-timing``
-     - each corner's model in a scratch design with sign-off's port constraints, against sign-off's worst port slacks of each group, within 10 ps
-     - inputs pass, outputs fail at SS and TT
-     - inputs pass, outputs fail at every corner
+     - each corner's model in a scratch design with sign-off's port constraints and on-chip variation derate, against sign-off's worst port slacks of each group: the model's slack may lie at most 10 ps above sign-off's and 25 ps below it
+     - pass, within 6.0 ps
+     - pass, 20.3 ps below at most and 9.3 ps above
      - fast model as slow: fails
    * - ``LEVEL-view-equiv``
      - the hand-off netlist against the RTL with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs removed, the engine with the tiles and SRAMs compared at their pins
@@ -69,32 +69,38 @@ Checks
      - pass, 21 s
      - one AND made an OR: fails
 
-The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does, so the inputs agree within 10 ps at every corner. The models' clock-to-output arcs do not. Against sign-off, the worst output hold slack that a model gives is too high by up to 14 ps in the tile and 35 ps in the engine (result outputs at SS), and the worst output setup slack by up to 12 ps and 30 ps. Both errors are optimistic. Until the models are mended, add that much margin at the engine's outputs, or time the outputs flat with the engine's netlist and parasitics.
+The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs look up to 14 ps (tile) and 35 ps (engine) optimistic, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of runs T8 and E9e. A model's clock-to-output is pessimistic by up to 20.3 ps, which only costs you margin. Its output hold slack lies up to 9.3 ps above sign-off's (token output at SS), so keep 10 ps of hold margin at the engine's outputs when you time with the models, or time the outputs flat with the engine's netlist and parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - Engine outputs at SS
+   * - Engine ports at SS
      - Sign-off slack (ps)
      - Model slack (ps)
-   * - token, clock to output
-     - 360.0
-     - 377.1
-   * - token, hold
-     - 190.6
-     - 223.4
-   * - result, clock to output
-     - 237.4
-     - 254.3
-   * - result, hold
-     - 189.6
-     - 224.7
-   * - register port, hold
-     - 156.4
-     - 175.4
-   * - scan, clock to output
-     - 179.4
-     - 209.9
+   * - token inputs, setup
+     - 220.6
+     - 217.1
+   * - token inputs, hold
+     - 46.5
+     - 41.6
+   * - ``tok_ready``, clock to output
+     - 322.4
+     - 302.1
+   * - ``tok_ready``, hold
+     - 192.8
+     - 202.1
+   * - result outputs, clock to output
+     - 202.0
+     - 187.7
+   * - result outputs, hold
+     - 167.3
+     - 174.4
+   * - register port outputs, hold
+     - 161.0
+     - 167.9
+   * - scan outputs, clock to output
+     - 185.3
+     - 182.1
 
 Not checked
 -----------
@@ -112,6 +118,11 @@ Outline and pins
 The engine is an L: the die rectangle less its north-east corner, 40% of the width and 40% of the height, where the discretization block abuts. The token stream's 962 pins lie along the notch's lower edge in lane order, lane 0 at the west end, so that the discretization block's lanes meet them without crossing. The result stream is on the west edge beside the spine. The register port, clocks, resets and scan pins are on the south edge. The die is 396.144 x 161.460 um with its origin at the south-west corner, and the notch is the rectangle from (237.708, 96.930) to the north-east corner. The token pins lie on the notch's lower edge (y = 96.93 um) from x = 258.2 to 362.4 um, ``tok_valid`` and most of ``tok_data`` on M5 and the rest on M7. The result pins are on M4 on the west edge from y = 87.2 to 111.5 um. The register port, ``clk``, ``cfg_clk``, both resets, ``test_mode``, ``scan_en`` and the 64 scan pins are on M7 on the south edge from x = 2.3 to 214.2 um. The supply pins are the M9 straps of both rails. The exact pin shapes are in the LEF.
 
 The tile is 43.20 x 61.56 um with every signal pin on M5 along its north edge. In the engine the upper row of tiles is mirrored about the x axis, so that every tile faces the spine between the rows.
+
+Keep-outs and blockages
+-----------------------
+
+The engine's LEF obstructs its whole rectangle on every layer that it uses, M1 to M9 and Pad, and the notch too, so you cannot route over the engine on any layer: take your wires around it, or into the notch from its north and east sides. The supply pins are the M9 straps themselves, so the engine needs no ring of yours. The Pad obstruction comes from the notch's blockage, which makes Pad a used layer for the abstract writer; the bumps that feed the engine sit above it (see Power), so your bump placement must ignore that obstruction over the engine. Inside the engine every macro and tile keeps a halo of 1.08 um free of cells, and rows narrower than 14 um are removed, so the engine's own placement needs nothing from you at its edges. Abut the discretization block against the notch's two inner edges; the token pins lie on the lower one.
 
 Clocks and resets
 -----------------
@@ -178,4 +189,25 @@ Each tile has eight chains of 201 or 202 flip-flops, so the chains are 42 flip-f
 Power
 -----
 
-The engine's supply mesh is on M8 and M9. Feed it from the bumps above the M9 straps. The drop figures assume bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes, including the bumps that overhang the south edge and the notch. A different bump map needs the drop to be analysed again. The static drop inside the engine is held to 2% of the supply, and inside each tile to 1%, so your own grid may take up to the rest of the 3% for each rail. Every SRAM counts 2 mW for that analysis.
+Supply hook-up
+~~~~~~~~~~~~~~
+
+The engine's grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9: straps of 1.6 um at a pitch of 5.4 um for each rail, VDD and VSS alternating, M8 horizontal and M9 vertical. The M9 straps are the engine's supply pins. Each tile brings its own grid up to M6, which the engine's M7 straps join. The SRAMs' M4 supply stripes are joined by M5 and M6 straps of the engine.
+
+Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 61 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
+
+The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E9e measured 1.51% on VDD and 1.43% on VSS inside the engine, and run T2 0.08% inside a tile. Every SRAM counts 2 mW in that analysis.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+At TT and the workload's activity (the testbench's workload, 2,600 ns), run E9e gives 105.5 mW for the engine, 274 nJ for the workload. Of that, 85.1 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 20.5 mW is in the engine's own cells: 2.8 mW in its clock tree, 9.4 mW in its registers and 8.3 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
+
+Estimates
+---------
+
+These figures are estimates, and you should treat them as such:
+
+* The SRAMs have a typical view only. Their timing at SS and FF is the typical view with a derate of 10% each way, and their power is the specification's 2 mW each.
+* The drop figures assume the bump map above, which is not the chip's.
+* The SRAM layouts are platform stubs, so the SRAMs' own drop, DRC and LVS are not part of any figure here.

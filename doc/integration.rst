@@ -69,7 +69,7 @@ Checks
      - pass, 21 s
      - one AND made an OR: fails
 
-The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs look up to 14 ps (tile) and 35 ps (engine) optimistic, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of runs T8 and E9e. A model's clock-to-output is pessimistic by up to 20.3 ps, which only costs you margin. Its output hold slack lies up to 9.3 ps above sign-off's (token output at SS), so keep 10 ps of hold margin at the engine's outputs when you time with the models, or time the outputs flat with the engine's netlist and parasitics.
+The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs look up to 14 ps (tile) and 35 ps (engine) optimistic, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of release run R1 (the same layouts as runs T8 and E9e). A model's clock-to-output is pessimistic by up to 20.3 ps, which only costs you margin. Its output hold slack lies up to 9.3 ps above sign-off's (token output at SS), so keep 10 ps of hold margin at the engine's outputs when you time with the models, or time the outputs flat with the engine's netlist and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-The clock reaches the engine's registers at a mean of 261 ps at SS, 194 ps at TT and 157 ps at FF from ``clk`` (``cfg_clk``: 66, 46 and 36 ps), in run E9e. The SRAMs and the token port's registers hang on an early branch from the root that leads that mean by 44 to 51 ps at SS and about 22 ps at FF, and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 261 ps at SS, 194 ps at TT and 157 ps at FF from ``clk`` (``cfg_clk``: 66, 46 and 36 ps), in run E9e and release run R1. The SRAMs and the token port's registers hang on an early branch from the root that leads that mean by 44 to 51 ps at SS and about 22 ps at FF, and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------
@@ -196,12 +196,12 @@ The engine's grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on
 
 Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 61 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
 
-The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E9e measured 1.51% on VDD and 1.43% on VSS inside the engine, and run T2 0.08% inside a tile. Every SRAM counts 2 mW in that analysis.
+The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Release run R1 measured 1.51% on VDD and 1.43% on VSS inside the engine, and run T2 0.08% inside a tile. Every SRAM counts 2 mW in that analysis.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-At TT and the workload's activity (the testbench's workload, 2,600 ns), run E9e gives 105.5 mW for the engine, 274 nJ for the workload. Of that, 85.1 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 20.5 mW is in the engine's own cells: 2.8 mW in its clock tree, 9.4 mW in its registers and 8.3 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
+At TT and the workload's activity (the testbench's workload, 2,600 ns), release run R1 gives 105.5 mW for the engine, 274 nJ for the workload. Of that, 85.1 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 20.5 mW is in the engine's own cells: 2.8 mW in its clock tree, 9.4 mW in its registers and 8.3 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
 
 Estimates
 ---------

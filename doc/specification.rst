@@ -284,7 +284,7 @@ The lane sums therefore flow west along the spine to the partial macro, and the 
 
 Token pins lie along the notch's lower edge in lane order. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps.
 
-The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 39.5% after routing (run E8). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. Three outlines that take rows out of the spine were taken to global routing, and none routed (records engine-05 and engine-07). A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing failed in the spine (run E6). Plain channels along the tile rows' outer edges gave 57.4% at placement, but the nets stayed in the spine and overflowed over the east tiles (run E10). A tile of 37.80 x 70.20 um with its signals on M1 to M5, so that the top routes over it on M6, gave 52.6% at placement and a spine with room to spare, but the first pair channel under the notch then overflowed (run E11). The target is kept open in the pending list with this cause.
+The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 37.3% after routing (run R1, whose layout is that of E9e; E8 gave 35.4% and 39.5%). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. Three outlines that take rows out of the spine were taken to global routing, and none routed (records engine-05 and engine-07). A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing failed in the spine (run E6). Plain channels along the tile rows' outer edges gave 57.4% at placement, but the nets stayed in the spine and overflowed over the east tiles (run E10). A tile of 37.80 x 70.20 um with its signals on M1 to M5, so that the top routes over it on M6, gave 52.6% at placement and a spine with room to spare, but the first pair channel under the notch then overflowed (run E11). The target is kept open in the pending list with this cause.
 
 The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it.
 

@@ -36,7 +36,7 @@ Bench runs
 
 Every run also checks that ``cfg_ack`` rises no sooner than three ``cfg_clk`` edges after the edge that first samples ``cfg_req``, and prints the least count it saw (3 in every run). In ``test=handshake_sweep`` the port acknowledges requests first seen at edges 1, 2 and 3 after the configuration reset at edge 6, and one first seen at edge 4 at edge 7, so it first samples ``cfg_req`` at the third edge, as the interface now states.
 
-All twelve take about 1.1 s of run time in Verilator. The sign-off command's design, bench, coverage and mutants checks pass at both levels. ``test=random_start`` starts from zero in Verilator's RTL runs, and from random values in the gate simulations. The gate simulations passed on the synthesized and the routed tile from three random starts and from all ones (run T2), on the list as it stood before ``test=random_start +seed=2`` took the place of ``test=resets +seed=2``. They have not been run on the present list.
+All twelve take about 1.1 s of run time in Verilator. The sign-off command's design, bench, coverage and mutants checks pass at both levels. ``test=random_start`` starts from zero in Verilator's RTL runs, and from random values in the gate simulations. The gate simulations of the present list passed on the synthesized and the routed netlists of both levels, each from three random starts and from all ones, in the whole sign-off runs of release run R1 (24 items at each level), and so did the design, bench, coverage and mutants checks.
 
 Runs outside the sign-off list
 ------------------------------

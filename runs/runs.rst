@@ -281,3 +281,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 2,659 um2, 9,848 cells
      - none
+   * - R1
+     - ssm_tile
+     - 378ef73
+     - release 1.0: clean clone, ``make signoff``, whole sign-off and ``--release``, both SIGNOFF PASS; layout byte for byte that of T5 and T8
+     - +43.6 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 2,659 um2, 9,848 cells
+     - release-1.rst
+   * - R1
+     - ssm_engine
+     - 378ef73
+     - release 1.0: clean clone, ``make signoff``, whole sign-off and ``--release``, both SIGNOFF PASS; own floorplan check fails on utilization (35.4%); layout byte for byte that of E9e
+     - +136.6 (sign-off), +43.4 flat
+     - 0
+     - +10.3 (sign-off), +10.9 flat
+     - 0
+     - 0
+     - 63,961 um2, 27,494 cells
+     - release-1.rst

@@ -81,7 +81,7 @@ The plan was reviewed by reading before any design work, against the requirement
      - The plan delays the SRAM clock by 50 ps for hold. A register and the SRAM both clocked at 250 ps with data changing at 285 ps miss the 50 ps hold by 23 ps, and with the SRAM clock at 300 ps by 73 ps, so the delay makes hold worse.
      - medium
      - The SRAM clock branch is tapped nearer the root, so that the SRAMs are clocked slightly before the registers that drive them, and the read paths pay for it.
-     - the top's clock step hangs the SRAMs on a branch of their own from the root and delays the register tree until they lead it (25 ps at the fast corner in run E3). Hold at the fast corner in sign-off run E8: +8.1 ps
+     - the top's clock step hangs the SRAMs on a branch of their own from the root and delays the register tree until they lead it (25 ps at the fast corner in run E3). Hold at the fast corner in sign-off run E8: +8.1 ps, and +10.3 ps in release run R1, whose token port registers ride on the SRAM branch too (row C1)
    * - N5
      - With a registered feeder, a two-bank buffer that starts a pass's reads only after its bank is full and frees the bank only after its last read loses one or two cycles at every pass boundary, 30.5 to 31 updates a cycle.
      - high

@@ -15,9 +15,9 @@ include tools/scan_shift.mk
 include $(sort $(wildcard flow/*/block.mk))
 
 BLOCKS := $(patsubst flow/%/block.mk,%,$(sort $(wildcard flow/*/block.mk)))
-# Scripts that every stage sources; the ECO and hand-off scripts are keyed by
-# their own steps alone
-COMMON_TCL := $(filter-out flow/common/eco.tcl flow/common/handoff.tcl,$(sort $(wildcard flow/common/*.tcl)))
+# Scripts that every stage sources; the ECO, hand-off and view scripts are
+# keyed by their own steps alone
+COMMON_TCL := $(filter-out flow/common/eco.tcl flow/common/handoff.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl)))
 
 .PHONY: all FORCE
 all: $(foreach block,$(BLOCKS),$(block)-final)
@@ -315,17 +315,25 @@ define view_case
 	  fi
 endef
 
-.PHONY: view-cases case-view-lef case-view-gds case-view-read case-view-timing case-view-equiv
+.PHONY: view-cases case-view-lef case-view-pad case-view-gds case-view-read case-view-timing case-view-equiv
 view-cases:
-	@$(MAKE) --no-print-directory -k case-view-lef case-view-gds case-view-read case-view-timing case-view-equiv \
+	@$(MAKE) --no-print-directory -k case-view-lef case-view-pad case-view-gds case-view-read case-view-timing case-view-equiv \
 	  && echo "view-cases: every check failed on its bad input" || { echo "view-cases: FAIL, a check passed a bad input"; exit 1; }
 
 # The top's abstract with the notch open on M8
 case-view-lef: ssm_engine-handoff
 	@mkdir -p $(VIEW_BUILD)/cases
-	sed -f tests/cases/views/notch_open.sed $(HANDOFF)/ssm_engine/ssm_engine.lef > $(VIEW_BUILD)/cases/ssm_engine.lef
+	python3 tests/cases/views/notch_open.py $(HANDOFF)/ssm_engine/ssm_engine.lef $(VIEW_BUILD)/cases/ssm_engine.lef
 	! cmp -s $(HANDOFF)/ssm_engine/ssm_engine.lef $(VIEW_BUILD)/cases/ssm_engine.lef
 	$(call view_case,view_lef,FAIL notch open on M8,$(call lef_check,ssm_engine,$(VIEW_BUILD)/cases/ssm_engine.lef))
+
+# The top's abstract with Pad closed over the whole rectangle, as in release 1.0
+comma := ,
+case-view-pad: ssm_engine-handoff
+	@mkdir -p $(VIEW_BUILD)/cases
+	sed -f tests/cases/views/pad_closed.sed $(HANDOFF)/ssm_engine/ssm_engine.lef > $(VIEW_BUILD)/cases/pad_ssm_engine.lef
+	! cmp -s $(HANDOFF)/ssm_engine/ssm_engine.lef $(VIEW_BUILD)/cases/pad_ssm_engine.lef
+	$(call view_case,view_pad,FAIL Pad obstructed outside the notch$(comma) where the layout draws only pins or nothing,$(call lef_check,ssm_engine,$(VIEW_BUILD)/cases/pad_ssm_engine.lef))
 
 # The top's stream with the tile cell cleared
 case-view-gds: ssm_engine-handoff ssm_tile-handoff

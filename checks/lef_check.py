@@ -139,7 +139,8 @@ def main():
         f"{shape_faults} with other shapes")
 
     # Obstructions over what the layout uses: wires, vias, pins and the cells' layers
-    used = defaultdict(list)
+    drawn = defaultdict(list)
+    supply_pins = defaultdict(list)
     via_cache = {}
     for wire in layout.wires:
         if wire[0] == "segment":
@@ -152,9 +153,9 @@ def main():
             half = width // 2
             x1, y1, x2, y2 = min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])
             if y1 == y2:
-                used[layer].append((x1 - extension, y1 - half, x2 + extension, y2 + half))
+                drawn[layer].append((x1 - extension, y1 - half, x2 + extension, y2 + half))
             else:
-                used[layer].append((x1 - half, y1 - extension, x2 + half, y2 + extension))
+                drawn[layer].append((x1 - half, y1 - extension, x2 + half, y2 + extension))
         elif wire[0] == "via":
             _, name, orient, point = wire
             if name not in via_cache:
@@ -168,12 +169,13 @@ def main():
                 failures.append(f"via {name} is defined in neither the DEF nor the technology LEF")
                 via_cache[name] = []
             for layer, rect in via_cache[name]:
-                used[layer].append(orient_rect(rect, (point[0], point[1], orient)))
+                drawn[layer].append(orient_rect(rect, (point[0], point[1], orient)))
         else:
-            used[wire[0]].append(wire[1])
+            drawn[wire[0]].append(wire[1])
     for pin in layout.pins.values():
+        target = supply_pins if pin["use"] in ("POWER", "GROUND") else drawn
         for layer, shape in pin["shapes"]:
-            used[layer].extend(shape_rects(shape) if isinstance(shape[0], str) else [shape])
+            target[layer].extend(shape_rects(shape) if isinstance(shape[0], str) else [shape])
     unknown = Counter()
     for component in layout.components:
         master = cells.macros.get(component["master"])
@@ -185,9 +187,10 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         for layer in cells.macro_layers(component["master"]):
-            used[layer].append((x, y, x + width, y + height))
+            drawn[layer].append((x, y, x + width, y + height))
     if unknown:
         failures.append(f"components without a LEF or a place: {dict(unknown.most_common(5))}")
+    used = {layer: drawn[layer] + supply_pins[layer] for layer in set(drawn) | set(supply_pins)}
     for layer in sorted(used, key=lambda name: order.index(name) if name in order else len(order)):
         cover = obstruction[layer] + pin_cover[layer]
         kind = tech.layers.get(layer, {}).get("type")
@@ -210,6 +213,22 @@ def main():
                             f"first {microns(open_shapes[0], units)}")
         else:
             say(f"{layer}: {len(used[layer])} shapes, all under obstruction or pin{rule}")
+
+    # Routing and cut layers with supply pins alone, open outside the notch. A
+    # wire or via that lies wholly on a supply pin counts as part of it, as the
+    # straps and their vias do. The cells draw the base layers wherever they
+    # stand, so those stay closed.
+    pin_only = []
+    for layer in sorted(obstruction, key=lambda name: order.index(name) if name in order else len(order)):
+        if tech.layers.get(layer, {}).get("type") not in ("ROUTING", "CUT"):
+            continue
+        if any(not covered(rect, supply_pins[layer]) for rect in drawn[layer]):
+            continue
+        pin_only.append(layer)
+        if any(not covered(rect, notch) for rect in obstruction[layer]):
+            failures.append(f"{layer} obstructed outside the notch, where the layout draws only pins or nothing")
+    if pin_only:
+        say(f"layers with supply pins alone or nothing: {' '.join(pin_only)}")
 
     for failure in failures:
         say(f"FAIL {failure}")

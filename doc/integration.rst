@@ -44,10 +44,10 @@ Checks
      - Engine
      - Bad input
    * - ``LEVEL-view-lef``
-     - LEF against the routed DEF: size and origin, the notch on every routing layer, every pin's name, direction, use, layer and shapes, and obstructions over every wire, via, pin and cell layer of the layout
+     - LEF against the routed DEF: size and origin, the notch on every routing layer, every pin's name, direction, use, layer and shapes, obstructions over every wire, via, pin and cell layer of the layout, and none outside the notch on a routing or cut layer that holds supply pins alone or nothing
      - pass, 323 pins
-     - pass, 1,139 pins, notch closed on 10 layers
-     - notch open on M8: fails
+     - pass, 1,139 pins, notch closed on 10 layers, M9 and Pad open outside it
+     - notch open on M8, or Pad closed over the rectangle: fails
    * - ``LEVEL-view-gds``
      - GDS: one top cell of the level's name, its box against the LEF outline, the outline polygon against the die, nothing in the notch, every placed master present, each shape once, the same geometry as the routed stream, and the tile inside the engine against the tile's own stream
      - pass, 153 masters
@@ -122,7 +122,7 @@ The tile is 43.20 x 61.56 um with every signal pin on M5 along its north edge. I
 Keep-outs and blockages
 -----------------------
 
-The engine's LEF obstructs its whole rectangle on every layer that it uses, M1 to M9 and Pad, and the notch too, so you cannot route over the engine on any layer: take your wires around it, or into the notch from its north and east sides. The supply pins are the M9 straps themselves, so the engine needs no ring of yours. The Pad obstruction comes from the notch's blockage, which makes Pad a used layer for the abstract writer; the bumps that feed the engine sit above it (see Power), so your bump placement must ignore that obstruction over the engine. Inside the engine every macro and tile keeps a halo of 1.08 um free of cells, and rows narrower than 14 um are removed, so the engine's own placement needs nothing from you at its edges. Abut the discretization block against the notch's two inner edges; the token pins lie on the lower one.
+The engine's LEF obstructs its whole rectangle on M1 to M8 and on the well, gate, active and threshold implant layers, which its cells draw, and the notch on every layer, so you cannot route over the engine below M9: take your wires around it, or into the notch from its north and east sides. M9 holds nothing but the supply pins, the straps of both rails, so the LEF obstructs M9 and Pad in the notch only and gives the straps shape by shape. Your bumps can therefore sit on Pad above the straps (see Power), and the engine needs no ring of yours. Note that a bump that overhangs the notch still meets the notch's Pad obstruction. Inside the engine every macro and tile keeps a halo of 1.08 um free of cells, and rows narrower than 14 um are removed, so the engine's own placement needs nothing from you at its edges. Abut the discretization block against the notch's two inner edges; the token pins lie on the lower one.
 
 Clocks and resets
 -----------------

@@ -153,6 +153,11 @@ runs/%_routed.png: $(BUILD)/%/6_final.png flow/common/scale_picture.py
 	klayout -zz -rd source=$< -rd target=$@ -rd width=800 -r flow/common/scale_picture.py
 
 # Floorplan and scan targets of a placed block, and the same check on a bad input
+# Signals and free tracks across the top's cuts, on its placed database
+.PHONY: engine-cut-budget
+engine-cut-budget: $(BUILD)/ssm_engine/3_place.odb
+	$(ssm_engine_ENV) CUT_STAGE=3_place $(PNR) flow/ssm_engine/cut_budget.tcl 2>&1 | grep '^budget:'
+
 .PHONY: tile-floorplan-check engine-floorplan-check case-floorplan-check case-floorplan-utilization case-floorplan-channel
 tile-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
 	python3 checks/floorplan_check.py --block ssm_tile --def $(BUILD)/ssm_tile/3_place.def --setup flow/ssm_tile/setup.tcl

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
+The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08), which the main flow does not yet use. Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +125,35 @@ The plan was reviewed by reading before any design work, against the requirement
    * - C7
      - The top's M6 wires run over the tile's logic, and sign-off times the tile by its Liberty view, so crosstalk between those wires and the tile's M5 wires is not timed at either level.
      - medium
-     - Open. Timing it would need the tile's parasitics with the top's wires over it, which neither level's view carries.
+     - Open, and it applies to the fourth outline too (record engine-08). Timing it would need the tile's parasitics with the top's wires over it, which neither level's view carries.
      - not covered
    * - C8
      - The tile's rows rounded up give 70.47 um, a die of 2,663.8 um2, over the tile's outline goal of 2,660 um2.
      - low
      - The row count is rounded down, so the tile is 37.80 x 70.20 um (2,653.6 um2) and its utilization stays at or above 58%.
      - tile run T6, floorplan check
+   * - O1
+     - The drop figures given for the new tile were those of the release 1.0 tile (T5, T7), and the reason kept for the 1.35 um M6 pitch referred to that tile, so neither level's drop share was shown for the new outline.
+     - medium
+     - The new tile's drop is measured at its own sign-off (VDD 0.077%, VSS 0.068%, run T9) and the top's in its whole run. The pitch stays, because the top routed over it and the tile's drop does not ask for a wider one.
+     - run T9 (``ir``, pass); the top's drop on that outline is not yet measured (run E18, record engine-08)
+   * - O2
+     - Three bounds on the port registers' clock (50 ps, 55 ps and 62.5 ps) read as one rule, so that a token lead of 50.9 ps seemed to pass one and fail another.
+     - medium
+     - In the fourth outline's text, the specification names each bound with its figure: sign-off's 5% of the period against the registers' mean, the flow's token lead bound (58 ps in the fourth outline's scripts, under it), and the project's 50 ps of skew within each port group and across the tile edge.
+     - sign-off ``clocks`` on run E18, which fails at 68.0 ps (open, record engine-08)
+   * - O3
+     - The freeze section's outline table was that of release 1.0, and the notch of 64.26 um is 39.9% of the die's height, not 40%.
+     - medium
+     - In the fourth outline's text, the freeze section names both outlines and the die area goals that both meet. The notch's height is set by the rows above the SRAM stack and is stated as 39.9%.
+     - floorplan check of run E18 (pass)
+   * - O4
+     - ``u_partial`` (R180) and ``u_carry_lo`` (MY) turn their read bands away from the spine, so their read data travel 33 um further than with MY and R180.
+     - low
+     - None in this release. The result and carry paths meet setup with margin, and turning the macros moves the result FIFO's rows and the result pins' neighbours.
+     - sign-off setup slack of run E18 (+156.2 ps)
+   * - O5
+     - Figures and wording in the changed section were wrong: the west block narrows by 21.6 um, E11's first macro column uses 75.2%, only 160 chunk signals took the notch margin, and the line across the feed zone is open at the tiles.
+     - low
+     - Text corrected in the fourth outline's section, which the cut budget subsection of the specification now follows.
+     - ``make engine-cut-budget``

@@ -284,9 +284,72 @@ The lane sums therefore flow west along the spine to the partial macro, and the 
 
 Token pins lie along the notch's lower edge in lane order. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps.
 
-The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 37.3% after routing (run R1, whose layout is that of E9e; E8 gave 35.4% and 39.5%). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. Three outlines that take rows out of the spine were taken to global routing, and none routed (records engine-05 and engine-07). A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing failed in the spine (run E6). Plain channels along the tile rows' outer edges gave 57.4% at placement, but the nets stayed in the spine and overflowed over the east tiles (run E10). A tile of 37.80 x 70.20 um with its signals on M1 to M5, so that the top routes over it on M6, gave 52.6% at placement and a spine with room to spare, but the first pair channel under the notch then overflowed (run E11). The target is kept open in the pending list with this cause.
+The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 37.3% after routing (run R1, whose layout is that of E9e; E8 gave 35.4% and 39.5%). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. Three outlines that take rows out of the spine were taken to global routing, and none routed (records engine-05 and engine-07). A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing failed in the spine (run E6). Plain channels along the tile rows' outer edges gave 57.4% at placement, but the nets stayed in the spine and overflowed over the east tiles (run E10). A tile of 37.80 x 70.20 um with its signals on M1 to M5, so that the top routes over it on M6, gave 52.6% at placement and a spine with room to spare, but the first pair channel under the notch then overflowed (run E11). The target is kept open in the pending list with this cause. A fourth outline, built from the cut budget below, routes at 53.4% (run E18) but does not yet pass sign-off (record engine-08).
 
 The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it.
+
+Cut budget
+~~~~~~~~~~
+
+Each cut is a line across which a group of signals must pass. A signal is one net with its buffers and inverters followed through, counted by the cells and pins at its ends, and it crosses a line when its ends lie on both sides within the line's span. Tracks are those of each layer that crosses the line, less those under an obstruction, pin or supply shape of that layer with its spacing, and the router keeps 25% of each layer (10% of M6) for the detailed router. The lines over the macro columns run from the die's south edge to the notch, and those at the tile columns from the south edge to the north edge, so no signal between their sides can avoid them. Over the macros only M6 crosses a vertical line, with M2 and M4 in the 1.1 um above them. The channel lines count only the signals whose every end lies within the channel and its two macro columns, because the others can climb over the macros on M5 and M7. The line across the feed zone is open at the tiles' east edge, where a signal can also rise on M7 over the lower tiles. The figures come from ``make engine-cut-budget`` on the placed database: E11's outline placed again at four threads (52.6%, as in E11) and run E18 of the fourth outline, which holds the tiles' feed registers beside their pins in the spine and widens the first pair channel by a plain pin strip of 4.32 um (record engine-08). The main flow keeps release 1.0's outline until that outline passes sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Signals that must cross it
+     - Free tracks after the reserve (E18)
+     - E11 signals (use)
+     - E18 signals (use)
+   * - first macro column (``u_chunk_a0``, ``u_chunk_a1``)
+     - all 960 chunk-data bits to the spine, bank addresses and enables, the feeders' control
+     - 1,389 (M6 1,419 free, M2 and M4 only above the macros)
+     - 1,044 (75%)
+     - 1,079 (78%)
+   * - second and third macro columns
+     - the second channel's 480 chunk-data bits, bank selection for its four macros
+     - 1,389
+     - 531 (38%)
+     - 514 (37%)
+   * - first pair channel, between the macro rows
+     - lanes 2 and 3 token bits (240) to the lower write band, bank selection of the lower macros
+     - 914 (M3, M5, M7, pin strip included)
+     - 445 (61%)
+     - 290 (32%)
+   * - first pair channel, above the upper read band
+     - lanes 0 to 3 token bits (480), less those of lanes 0 and 1 already at their write band
+     - 912
+     - 445 (61%)
+     - 328 (36%)
+   * - second pair channel, between the rows and above the upper read band
+     - lanes 4 to 7 as above
+     - 724 and 723
+     - 402 and 429 (55%, 59%)
+     - 279 and 371 (39%, 51%)
+   * - feed zone west of the second macro column, above the upper read band
+     - the chunk data rising to the spine and the tokens falling
+     - 2,197 (M3 beside the macros, M5 and M7 over them)
+     - 1,072 (53%)
+     - 1,164 (53%)
+   * - spine entrance at the east tile column
+     - the chunk data, carry words and bank control entering the west block
+     - 1,856 (M6 over the tiles between their straps, M2 to M6 in the spine)
+     - 1,206 (65%)
+     - 1,181 (64%)
+   * - along the spine, at the tile columns' west edges
+     - chunk data of the lanes further west, lane products and carry words going west
+     - 1,856
+     - 736 to 1,012 (40 to 55%)
+     - 761 to 1,064 (41 to 57%)
+   * - notch margin above the first macro column (part of the first macro column's cut)
+     - signals between the spine's east end and the feed zone that take the 1.1 um above the macros
+     - 55
+     - 160 (290%)
+     - 67 (121%)
+
+Every closed cut lies within 78% of its tracks in both outlines. What E11 lacked was not a cut's total but where the signals met it: with the feed registers at the first channel's upper end, 160 signals sought the 55 tracks of the notch margin and overflowed there, while M6 over the macro column below stayed a quarter empty. The margin is no cut of its own, because a signal that the line counts there can cross the macro column lower down on M6, and the 67 that E18 counts there routed without overflow.
+
+Each macro column leaves M6 free to the chunk data, and the SRAMs leave M5 to M7 free above them. The token pins feed the channel below them, so the first channel carries lanes 0 to 3 and the second lanes 4 to 7, each only its own macros' data. Bank addresses, enables and the capture select reach both channels and cross the first macro column (16 to 20 signals).
 
 Targets
 -------

@@ -303,3 +303,91 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 63,961 um2, 27,494 cells
      - release-1.rst
+   * - T9
+     - ssm_tile
+     - engine-08-outline-4.patch
+     - whole sign-off, SIGNOFF PASS, figures recorded
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2
+     - engine-08.rst
+   * - E12
+     - ssm_engine
+     - not kept
+     - fourth outline: feed registers in the spine; global route clean after the tree and the repair; detailed route 49 faults, 30 after a second call
+     - -17.2 (global route)
+     - -17.2
+     - +7.6 (global route)
+     - 0
+     - 49, then 30
+     - 60,373 um2
+     - engine-08.rst
+   * - E13
+     - ssm_engine
+     - not kept
+     - E12 with a plain pin strip in the first channel; global route failed after the repair
+     - -75.7 (first global route)
+     - -182.7
+     - -15.2
+     - 1,777 nets for 1,660 tracks
+     - not run
+     - 61,069 um2
+     - engine-08.rst
+   * - E14
+     - ssm_engine
+     - not kept
+     - E12 with the token pins within the channel rows; first global route failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 4 edges short
+     - not run
+     - 60,373 um2
+     - engine-08.rst
+   * - E15
+     - ssm_engine
+     - not kept
+     - E13 with setup repair by sizing on the global routes and test_mode dropped toward cfg_clk in the flow; routed, 40 V6 faults in the supply grid
+     - +120.7 (routed, flow)
+     - 0
+     - +11.4 (routed, flow)
+     - 0
+     - 40
+     - 61,069 um2
+     - engine-08.rst
+   * - E16
+     - ssm_engine
+     - not kept
+     - E15 with the macro columns moved off the M7 straps; clock step failed the token and SRAM lead window
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 61,348 um2
+     - engine-08.rst
+   * - E17
+     - ssm_engine
+     - not kept
+     - E15 with nested supply vias removed; clock step failed the window
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 61,069 um2
+     - engine-08.rst
+   * - E18
+     - ssm_engine
+     - engine-08-outline-4.patch
+     - E17 with the token lead bound at 58 ps; routed with no fault; sign-off timing, power and drop groups: setup +156.2 ps, hold +10.2 ps, port skew 68.0 ps, 170 slew faults, a feed point off the grid
+     - +142.3 (routed, flow)
+     - 0
+     - +10.5 (routed, flow)
+     - 0
+     - 0
+     - 61,069 um2, 31,831 cells
+     - engine-08.rst

@@ -67,7 +67,8 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.key
 $(call pnr_stage,$(1),2_floorplan,floorplan,1_synth.v)
 $(call pnr_stage,$(1),3_place,place,2_floorplan.odb)
 $(call pnr_stage,$(1),4_cts,clock,3_place.odb)
-$(call pnr_stage,$(1),5_route,route,4_cts.odb)
+$(if $($(1)_GLOBAL_ROUTE),$(call pnr_stage,$(1),5_1_global_route,global_route,4_cts.odb))
+$(call pnr_stage,$(1),5_route,route,$(if $($(1)_GLOBAL_ROUTE),5_1_global_route.odb,4_cts.odb))
 $(call pnr_stage,$(1),6_final,final,5_route.odb)
 
 # Timing ECO on the routed database, run when sign-off still finds violations
@@ -123,11 +124,12 @@ $(BUILD)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/hando
 
 $(1)-handoff: $(1)-final $(BUILD)/handoff/$(1)/$(1).lef
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-views $(1)-handoff $(1)-picture $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-eco $(1)-views $(1)-handoff $(1)-picture $(1)-clean
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
+$(1)-global-route: $(BUILD)/$(1)/$(if $($(1)_GLOBAL_ROUTE),5_1_global_route,5_route).odb
 $(1)-route: $(BUILD)/$(1)/5_route.odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
@@ -137,7 +139,7 @@ $(1)-clean:
 	rm -rf $(BUILD)/$(1)
 
 # Short names, such as tile-place
-$(foreach stage,synth floorplan place cts route final eco views handoff picture clean,$(eval .PHONY: $$($(1)_ALIAS)-$(stage))$(eval $$($(1)_ALIAS)-$(stage): $(1)-$(stage)))
+$(foreach stage,synth floorplan place cts global-route route final eco views handoff picture clean,$(eval .PHONY: $$($(1)_ALIAS)-$(stage))$(eval $$($(1)_ALIAS)-$(stage): $(1)-$(stage)))
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
@@ -362,12 +364,13 @@ case-view-timing: ssm_tile-handoff
 
 # Every level from this checkout to GDS, its whole sign-off run, then the
 # project's own checks, flat timing among them, on sign-off's layouts;
-# outside CI
+# outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: handoff
 	@status=0; \
-	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
 	  bench-own bench-cases handoff-check view-cases || status=1; \

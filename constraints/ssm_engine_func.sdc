@@ -98,6 +98,12 @@ if {[info exists ::env(SDC_SCAN_FREE)]} {
   # test_mode drops cfg_ack through the configuration resets, a path that the
   # port's budget against cfg_clk cannot hold, as for the resets below
   set_false_path -setup -from [get_ports test_mode] -to [get_ports cfg_ack]
+
+  # Timed from a clk edge, test_mode would reach the cfg_clk registers across
+  # an asynchronous boundary at whatever phase the two clocks meet. Sign-off
+  # holds it constant in both modes, so only setup across that boundary is
+  # dropped here. Left in, it drew setup repair into the pair channels.
+  set_false_path -setup -from [get_ports test_mode] -to [get_clocks cfg_clk]
 }
 
 # Both resets assert asynchronously. Bound every path from the reset pins,

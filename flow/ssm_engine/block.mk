@@ -12,10 +12,14 @@ ssm_engine_DEPENDS := $(BUILD)/ssm_tile/views/ssm_tile.lef $(BUILD)/ssm_tile/6_f
 ssm_engine_INPUTS := $(ssm_engine_TILE_VIEWS) $(BUILD)/ssm_tile/6_final.gds
 ssm_engine_GDS_FILES := $(BUILD)/ssm_tile/6_final.gds
 
+# Global routing is a stage of its own, judged before detailed routing
+ssm_engine_GLOBAL_ROUTE := 1
+
 # Scripts that the engine's stage scripts source beside its setup
 ssm_engine_floorplan_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/pdn.tcl
 ssm_engine_place_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/scan_chains.tcl
 ssm_engine_clock_INPUTS := flow/ssm_engine/figures.tcl
+ssm_engine_global_route_INPUTS := flow/ssm_engine/figures.tcl
 ssm_engine_route_INPUTS := flow/ssm_engine/figures.tcl
 
 # Port groups of the hand-off timing check

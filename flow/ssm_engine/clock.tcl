@@ -156,9 +156,14 @@ puts [format "clock: at the fast corner the SRAMs lead the registers' mean of %.
 # Read the constraints again, so that port budgets follow the tree
 read_constraints
 
-# Repair setup, then hold with a margin for flat timing with the tiles
+# Repair setup where it fails, then hold with a margin for flat timing with
+# the tiles. A setup repair with every path met still rebuffers and moves
+# cells along the paths. Here it carried about 350 cells from the spine into
+# the first pair channel, whose upper half then overflowed at global routing.
 estimate_parasitics -placement
-repair_timing -setup
+if {[worst_slack -max] < 0} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -74,19 +74,25 @@ set west_width [expr {max($carry_lo_width, $ram_width)}]
 set carry_top [snap_up [expr {$core_margin + $carry_lo_height}] $y_grid]
 set partial_y [expr {floor(($die_height - $core_margin - $ram_height) / $y_grid) * $y_grid}]
 
-# Widen the gaps between tile columns until the strip between the east tiles
-# and the notch holds the smaller carry macro, its pin channel beside the
-# tiles, and no more than a plain channel. The feed zone follows the tiles
-# east, column by column.
+# Fit the strip between the east tiles and the notch to the smaller carry
+# macro, with a plain channel on either side of it: widen its pin channel
+# beside the tiles up to a plain channel first, since that adds no rows,
+# and then the gaps between tile columns, which lengthen the spine's rows.
+# The feed zone follows the tiles east, column by column.
 set tiles_west [snap_up [expr {$west_x + $west_width + $partial_channel}] $track_pitch]
 set tile_gap [snap_up $tile_gap_min $track_pitch]
 while 1 {
   set tiles_east [expr {$tiles_west + 4 * $tile_width + 3 * $tile_gap}]
   set x [expr {$tiles_east + $keepout}]
   set feed_x {}
+  set pin_strips {}
   foreach {kind orientation names} $feed_columns {
     switch $kind {
       channel { set x [expr {$x + $pair_channel - 2 * $keepout}] }
+      strip {
+        lappend pin_strips $x [expr {$x + $pin_strip}]
+        set x [expr {$x + $pin_strip}]
+      }
       mouth { set x [expr {$x + $mouth_width - 2 * $keepout}] }
       gap { set x [expr {$x + $macro_gap - 2 * $keepout}] }
       macros {
@@ -99,13 +105,14 @@ while 1 {
   set die_width [snap_up [expr {$x + $core_margin}] $x_grid]
   set notch_x [snap_up [expr {(1.0 - $notch_fraction) * $die_width}] $site_width]
   set strip [expr {$notch_x - $tiles_east}]
-  if {$strip >= $carry_channel + $carry_hi_width + $keepout && $strip - $carry_channel - $carry_hi_width <= $plain_channel} {
+  set carry_space [expr {max($carry_channel, $strip - $carry_hi_width - $plain_channel)}]
+  if {$strip >= $carry_space + $carry_hi_width + $keepout && $carry_space <= $plain_channel} {
     break
   }
   set tile_gap [expr {$tile_gap + $track_pitch}]
 }
-puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), spine %.2f um, tile gap %.3f um, first channel %.3f um" \
-  $die_width $die_height $notch_x $notch_y $spine_height $tile_gap [expr {[lindex $feed_x 0] - $tiles_east}]]
+puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f), spine %.2f um, tile gap %.3f um, carry channel %.3f um, mouth %.3f um" \
+  $die_width $die_height $notch_x $notch_y $spine_height $tile_gap $carry_space [expr {[lindex $feed_x 0] - $tiles_east}]]
 
 # Cut the L: the die less its north-east corner, the core inset by the margin
 set die_outline [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
@@ -135,7 +142,7 @@ lassign $carry_pair carry_lo carry_hi
 place_macro -macro_name [[hard_instance $carry_lo] getName] -location [list $west_x $core_margin] -orientation MY
 place_macro -macro_name [[hard_instance $partial_macro] getName] -location [list $west_x $partial_y] -orientation R180
 place_macro -macro_name [[hard_instance $carry_hi] getName] \
-  -location [list [snap_up [expr {$tiles_east + $carry_channel}] $x_grid] [snap_up [expr {$notch_y + $core_margin}] $y_grid]] \
+  -location [list [snap_up [expr {$tiles_east + $carry_space}] $x_grid] [snap_up [expr {$notch_y + $core_margin}] $y_grid]] \
   -orientation R0
 
 # Place the feed zone's macro columns, two macros each, south then north
@@ -159,6 +166,61 @@ foreach inst [$block getInsts] {
 # Cut the rows around every tile and macro, with the keep-out, and drop the
 # pieces left in channels, which are too short to hold taps
 cut_rows -halo_width_x $keepout -halo_width_y $keepout -row_min_width $row_min_width
+
+# Clear the rows that cross a box, keeping the pieces beside it that are
+# long enough for taps
+proc clear_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set box_x0 [ord::microns_to_dbu $x0]
+  set box_y0 [ord::microns_to_dbu $y0]
+  set box_x1 [ord::microns_to_dbu $x1]
+  set box_y1 [ord::microns_to_dbu $y1]
+  set min_piece [ord::microns_to_dbu $::row_min_width]
+  set cleared 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $box_y1 || [$box yMax] <= $box_y0 || [$box xMin] >= $box_x1 || [$box xMax] <= $box_x0} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set step [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+    incr cleared
+    set west_count [expr {($box_x0 - $x) / $step}]
+    if {$west_count * $step >= $min_piece} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient $direction $west_count $step
+    }
+    set skip [expr {($box_x1 - $x + $step - 1) / $step}]
+    set east_count [expr {$count - $skip}]
+    if {$east_count * $step >= $min_piece} {
+      odb::dbRow_create $block ${name}_east $site [expr {$x + $skip * $step}] $y $orient $direction $east_count $step
+    }
+  }
+  return $cleared
+}
+
+# Clear the plain strip along the spine's middle, across the tile columns
+set spine_middle [expr {($lower_y + $tile_height + $upper_y) / 2}]
+set strip_bottom [expr {$core_margin + round(($spine_middle - $spine_plain_strip / 2 - $core_margin) / $row_height) * $row_height}]
+set strip_top [expr {$strip_bottom + $spine_plain_strip}]
+set cleared [clear_rows $tiles_west $strip_bottom $tiles_east $strip_top]
+puts [format "floorplan: plain strip from %.2f to %.2f um across the tiles, %d rows cleared" $strip_bottom $strip_top $cleared]
+
+# Clear each pin strip beside the macros' pin edge in a channel, from the
+# south margin to the notch. The strip carries the token wires down from the
+# notch edge and the macro pins' escapes, which crowded that edge when cells
+# stood beside it (run E12).
+foreach {x0 x1} $pin_strips {
+  set cleared [clear_rows $x0 0 $x1 $notch_y]
+  puts [format "floorplan: plain pin strip from x %.2f to %.2f um, %d rows cleared" $x0 $x1 $cleared]
+}
+
+# Place taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $keepout -halo_width_y $keepout -row_min_width $row_min_width
 
@@ -199,13 +261,19 @@ proc place_edge_pins {names layers edge from to fixed} {
 # the data, so that the token wires drop straight into the channel
 proc channel_centres {} {
   set centres {}
+  set strip_width 0.0
   set x [expr {$::tiles_east + $::keepout}]
   set index 0
   foreach {kind orientation names} $::feed_columns {
     switch $kind {
+      strip {
+        set x [expr {$x + $::pin_strip}]
+        set strip_width $::pin_strip
+      }
       channel {
-        lappend centres [expr {$x - $::keepout + $::pair_channel / 2}]
+        lappend centres [expr {$x - $::keepout - $strip_width + ($::pair_channel + $strip_width) / 2}]
         set x [expr {$x + $::pair_channel - 2 * $::keepout}]
+        set strip_width 0.0
       }
       mouth { set x [expr {$x + $::mouth_width - 2 * $::keepout}] }
       gap { set x [expr {$x + $::macro_gap - 2 * $::keepout}] }
@@ -242,8 +310,8 @@ place_edge_pins $result_pins M4 west [expr {$carry_top + $keepout + 1.0}] [expr 
 # Clocks, resets, test controls and the register port in the middle of the
 # south edge, under the spine's middle where the tree starts; scan data pins
 # spread west and east of them in chain order. These pins lie under the
-# lower tiles, which block M1 to M6, so they are on M7, which crosses the
-# tiles to the spine.
+# lower tiles, which block M1 to M5 and carry their supply straps on M6, so
+# they are on M7, which crosses the tiles to the spine.
 set middle [expr {$tiles_west + 2 * $tile_width + 1.5 * $tile_gap}]
 set control_pins [concat {cfg_clk cfg_rst_n rst_n clk scan_en test_mode} [ordered_ports {cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*}]]
 set control_width [expr {([llength $control_pins] - 1) * $south_pin_space}]

@@ -48,7 +48,60 @@ add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
+# Keep the core's M6 stripes off the tiles with obstructions that last for
+# the grid alone. The M6 tracks between the tiles' straps then stay free for
+# signals running east and west over the tiles.
+set m6_layer [[ord::get_db_tech] findLayer M6]
+set tile_obstructions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set box [$inst getBBox]
+    lappend tile_obstructions [odb::dbObstruction_create [ord::get_db_block] $m6_layer \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 pdngen
+
+# Remove each supply via that lies wholly inside a larger one of the same
+# net and layers. Where an SRAM grid's M6 stripe meets the core grid's at
+# the macro's edge under an M7 strap, both grids drop a via there, and
+# their cuts break the V6 spacing, which the router cannot mend (run E15,
+# 40 faults along u_chunk_a2's east edge).
+set removed 0
+foreach net_name {VDD VSS} {
+  set vias [dict create]
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+        regexp {^via\d+_\d+} [[$box getBlockVia] getName] layers
+        dict lappend vias "$layers [$box yMin] [$box yMax]" $box
+      }
+    }
+  }
+  dict for {key boxes} $vias {
+    set inside {}
+    foreach inner $boxes {
+      foreach outer $boxes {
+        if {$inner ne $outer && [$inner xMin] >= [$outer xMin] && [$inner xMax] <= [$outer xMax]
+            && [$inner xMax] - [$inner xMin] < [$outer xMax] - [$outer xMin]} {
+          lappend inside $inner
+          break
+        }
+      }
+    }
+    foreach box $inside {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "floorplan: removed $removed supply vias inside larger ones"
+
+# Remove the tiles' obstructions
+foreach obstruction $tile_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Write the feed points of each rail: every M9 strap of the rail under each
 # of the rail's bumps. The bumps sit on a square grid of bump_pitch per rail,

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 open_stage 2_floorplan
+set block [ord::get_db_block]
 
 # Buffer every port, as the electrical check asks. The inputs take a plain
 # buffer of the primary flavour rather than the fastest one: every input's
@@ -12,10 +13,78 @@ open_stage 2_floorplan
 buffer_ports -inputs -buffer_cell $input_port_buffer
 buffer_ports -outputs
 
+# Return the register and the inverters or buffers that drive a tile pin
+# alone, or nothing where the register drives more than this pin
+proc tile_pin_drivers {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+      return {}
+    }
+    set driver {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    lappend cells $driver
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      return $cells
+    }
+    if {![regexp {^(INV|BUF)} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# Fix each tile's feed registers beside the tile pins they drive, in the
+# spine, for global placement. Left free, the placer kept the 960 chunk
+# data registers beside the capture registers in the pair channels, and
+# every chunk bit then climbed to the first channel's upper end and ran
+# west along the notch, which overflowed there at global routing (run E11).
+set feed_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} {
+    continue
+  }
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^(chunk_data|carry_in)} $name]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$orient eq "MX"} {
+      set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {$keepout + 0.5}]]}]
+    } else {
+      set y [expr {[$box yMax] + [ord::microns_to_dbu [expr {$keepout + 0.5}]]}]
+    }
+    foreach cell [tile_pin_drivers $iterm] {
+      $cell setLocation $x $y
+      $cell setPlacementStatus FIRM
+      lappend feed_cells $cell
+    }
+  }
+}
+puts "place: fixed [llength $feed_cells] feed registers and their inverters beside the tile pins"
+
 # Place for timing, leaving the netlist to the repairs below. Buffering
 # during placement, before the chains and the tiles' pins are settled,
 # left about a third more buffers in the spine.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Free the feed registers for legalization
+foreach cell $feed_cells {
+  $cell setPlacementStatus PLACED
+}
 
 # Stitch the chains by location, through the tiles' own chains
 stitch_engine_chains $scan_chains $scan_cfg_chain $tile_scan_chains $tile_scan_chain_length

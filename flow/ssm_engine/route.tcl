@@ -3,29 +3,20 @@
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] figures.tcl]
 set clock_tree_built 1
-open_stage 4_cts
+open_stage 5_1_global_route
 
-# Route globally, keeping a share of each layer for the detailed router. M6
-# keeps less: over the SRAMs, which block M1 to M4, it is the only layer
-# that carries the chunk data west, and it has no cell pins to reach there.
-set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
-set_global_routing_layer_adjustment M6 $route_adjustment_m6
-global_route -congestion_report_file [file join $report_dir 5_route.congestion.rpt]
-
-# Repair timing on the global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $route_slew_margin
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-check_placement
-
-# Route in detail
+# Route in detail. Where markers remain once the count stops falling, route
+# again from those wires: the first call of run E12 left 49 shorts and
+# spacing faults along the first channel's west macros, with every other
+# wire in place.
 detailed_route -output_drc [file join $report_dir 5_route.drc.rpt] \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -verbose 1
+if {[detailed_route_num_drvs] > 0} {
+  detailed_route -output_drc [file join $report_dir 5_route.drc.rpt] \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -verbose 1
+}
 
 # Fill the rows
 filler_placement $fill_cells

@@ -17,17 +17,21 @@ set barred_cells [concat [lsearch -all -inline -not -exact $barred_cells DFFASRH
 
 # Outline: the L's notch, the spine's least height, and the margins and
 # channels. The floorplan raises the spine until the feed zone's two macro
-# rows fit below the notch.
+# rows fit below the notch. A plain strip along the spine's middle holds no
+# rows, so that the spine's rows hold its logic, the tiles' feed registers
+# among it, at about the tile's utilization.
 set notch_fraction 0.4
 set core_margin 1.08
 set keepout 1.08
-set spine_height 36.0
+set spine_height 12.0
+set spine_plain_strip 2.70
 set tile_gap_min 1.08
 set macro_gap 1.08
 set plain_channel 12.0
 set carry_channel 3.36
 set partial_channel 4.5
 set pair_channel 16.2
+set pin_strip 4.32
 set mouth_width 11.5
 set row_min_width 14.0
 
@@ -38,11 +42,14 @@ set partial_macro u_partial
 
 # Feed zone, west to east: a plain mouth where the chunk data enters the
 # spine, channels with rows, gaps, and columns of two macros (south, north)
-# with their orientation. A bank pair's macros face one channel across it,
+# with their orientation. The first channel is wider by a plain pin strip
+# beside its west macros' pins, since all eight lanes' chunk data leave over
+# that edge, and the strip keeps it free for their escapes and the token wires. A bank pair's macros face one channel across it,
 # and the pair's capture and feeder registers sit in that channel.
 set feed_columns {
   mouth - {}
   macros MY {u_chunk_a1 u_chunk_a0}
+  strip - {}
   channel - {}
   macros R0 {u_chunk_b1 u_chunk_b0}
   gap - {}
@@ -123,9 +130,13 @@ set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_step 14
 
 # The token port's registers ride on the SRAMs' branch, and must stay within
-# 5% of the period of the registers' mean at the slow corner. The reset
-# synchronizers behind tok_ready stay on the register tree.
-set token_clock_lead_max 55
+# 5% of the period (62.5 ps) of the registers' mean at the slow corner. The
+# bound keeps 4.5 ps for the difference from sign-off's extracted tree. On
+# this outline the far SRAMs reach 13 to 14 ps after the earliest token
+# register, and a bound of 55 ps left no step of the root delay that gives
+# both leads (runs E16 and E17). The reset synchronizers behind tok_ready stay
+# on the register tree.
+set token_clock_lead_max 58
 set synchronizer_stages {*sync*.stage*}
 
 # Fill

@@ -4,9 +4,10 @@ source [file join [file dirname [info script]] .. common flow.tcl]
 open_netlist
 
 # Size the core for the scan netlist at the target utilization, keeping the
-# width so that four tiles stand side by side in the engine's west block
+# width so that four tiles stand side by side in the engine's west block.
+# Round the rows down, since the utilization is a floor.
 set scan_area [scan_cell_area]
-set rows [expr {int(ceil($scan_area / $utilization / $core_width / $row_height))}]
+set rows [expr {int(floor($scan_area / $utilization / $core_width / $row_height))}]
 set sites [expr {int(round($core_width / $site_width))}]
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 set core_x [expr {$sites * $site_width}]

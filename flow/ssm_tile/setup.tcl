@@ -10,7 +10,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # Outline
 set utilization 0.58
-set core_width 42.12
+set core_width 36.72
 set core_margin {1.08 1.08 0.54 0.54}
 
 # Pins on the north edge, west to east
@@ -23,7 +23,8 @@ set pin_groups {
 
 # Power grid. Straps this close hold the static drop to about 0.8% at 36 mW,
 # the tile's power with every input toggling in one cycle of five, within the
-# tile's 1% share. Signals hardly use M6 in the tile, so its straps can be dense.
+# tile's 1% share. Signals stay on M5 and below, so the straps can be dense,
+# and the engine routes its own signals on M6 between them.
 set tap_distance 25
 set m5_pitch 1.8
 set m6_pitch 1.35
@@ -43,7 +44,7 @@ set clock_max_slew 60
 set hold_margin 10
 
 # Routing
-set signal_layers {M2 M6}
-set clock_layers {M4 M6}
+set signal_layers {M2 M5}
+set clock_layers {M4 M5}
 set route_adjustment 0.25
 set fill_cells [fill_cells $flavours]

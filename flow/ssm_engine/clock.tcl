@@ -22,8 +22,12 @@ puts "clock: took [llength $srams] SRAM clock pins off the clock"
 # Take the token port's registers off too: the registers that tok_valid and
 # tok_data reach, and those that drive tok_ready. On the register tree they
 # lagged its mean, and with the input budget of 0 from the mean their hold
-# need took about four thousand delay buffers on the token inputs. They join
-# the SRAMs' branch instead, which leads the mean.
+# need took about four thousand delay buffers on the token inputs. They get
+# a branch of their own from the root, delayed until they lead the mean by a
+# bounded amount. On the SRAMs' branch, as in release 1.0, they led the far
+# SRAMs by 13 to 14 ps on the fourth outline, so that no step of the root
+# delay gave the SRAMs their lead with the token registers inside the port
+# register skew, and sign-off read 12.7 ps more lead than the flow (run E18).
 estimate_parasitics -placement
 set token_registers {}
 foreach pin [concat [get_fanout -from [get_ports {tok_valid tok_data*}] -endpoints_only -flat] \
@@ -82,9 +86,6 @@ $branch_net setSigType CLOCK
 foreach inst $srams {
   [$inst findITerm $sram_clock_pin] connect $branch_net
 }
-foreach inst $token_registers {
-  [$inst findITerm CLK] connect $branch_net
-}
 clock_tree_synthesis -clk_nets sram_clock -buf_list $clock_buffers {*}[tool_options clock_tree]
 detailed_placement
 estimate_parasitics -placement
@@ -113,17 +114,44 @@ proc token_lead {} {
 
 # Delay the register tree at its root until the SRAMs lead it by at least the
 # least lead, since the SRAMs' own branch, which spans the die, cannot come
-# much earlier. Stop before the token port registers, which share the
-# branch, would lead the mean by more than the port register skew allows.
+# much earlier
 set delays 0
-while {[sram_lead] < $sram_clock_lead && [token_lead] + $clock_delay_step <= $token_clock_lead_max && $delays < 4} {
+while {[sram_lead] < $sram_clock_lead && $delays < 4} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins clkbuf_0_clk/A] \
     -buffer_name clock_delay -net_name clock_delayed
   detailed_placement
   estimate_parasitics -placement
   incr delays
-  puts [format "clock: %d delay buffers, the SRAMs lead by %.1f ps and the earliest token register by %.1f ps" $delays [sram_lead] [token_lead]]
+  puts [format "clock: %d delay buffers, the SRAMs lead by %.1f ps" $delays [sram_lead]]
 }
+
+# Hang the token port registers on a branch of their own from the root net,
+# build it balanced, and delay it at its root until its earliest register
+# leads the registers' mean by no more than the bound
+set token_root [odb::dbInst_create $block [[ord::get_db] findMaster $token_clock_root] token_clock_root]
+$token_root setLocation [$box xMin] [$box yMin]
+$token_root setPlacementStatus PLACED
+[$token_root findITerm A] connect $root_net
+set token_net [odb::dbNet_create $block token_clock]
+$token_net setSigType CLOCK
+[$token_root findITerm Y] connect $token_net
+foreach inst $token_registers {
+  [$inst findITerm CLK] connect $token_net
+}
+clock_tree_synthesis -clk_nets token_clock -buf_list $token_clock_buffers {*}[tool_options clock_tree]
+detailed_placement
+estimate_parasitics -placement
+set token_delays 0
+puts [format "clock: the token branch leads the registers' mean by %.1f ps before its delay" [token_lead]]
+while {[token_lead] > $token_clock_lead_max && $token_delays < $token_clock_delays_max} {
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins token_clock_root/A] \
+    -buffer_name token_delay -net_name token_delayed
+  detailed_placement
+  estimate_parasitics -placement
+  incr token_delays
+}
+puts [format "clock: %d delay buffers at the token branch's root, its earliest register leads by %.1f ps" \
+  $token_delays [token_lead]]
 
 set register_arrival [mean_clock_arrival clk slow]
 foreach inst $srams {
@@ -136,10 +164,10 @@ puts "clock: $delays delay buffers at the register tree's root"
 puts [format "clock: the earliest token port register leads the registers' mean by %.1f ps at the slow corner, at most %.1f" \
   [token_lead] $token_clock_lead_max]
 
-# Stop when the delay could not give both leads
-if {[sram_lead] < $sram_clock_lead || [token_lead] > $token_clock_lead_max} {
-  error [format "check: the SRAMs lead by %.1f ps (at least %.1f) and the earliest token register by %.1f ps (at most %.1f)" \
-    [sram_lead] $sram_clock_lead [token_lead] $token_clock_lead_max]
+# Stop when the delays could not give both leads
+if {[sram_lead] < $sram_clock_lead || [token_lead] > $token_clock_lead_max || [token_lead] < $token_clock_lead_min} {
+  error [format "check: the SRAMs lead by %.1f ps (at least %.1f) and the earliest token register by %.1f ps (from %.1f to %.1f)" \
+    [sram_lead] $sram_clock_lead [token_lead] $token_clock_lead_min $token_clock_lead_max]
 }
 
 # Report the lead at the fast corner too, where the SRAMs' long wires keep

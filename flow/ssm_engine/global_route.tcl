@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source /opt/signoff/sdc.tcl
 set clock_tree_built 1
 open_stage 4_cts
 
@@ -13,6 +14,28 @@ set_global_routing_layer_adjustment M6 $route_adjustment_m6
 global_route -congestion_report_file [file join $report_dir 5_1_global_route.congestion.rpt]
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_first
+
+# Return the lead of the earliest token port register over the registers'
+# mean at the slow corner: the registers on the token branch's leaves
+proc token_branch_lead {} {
+  set earliest {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match *token_clock [[$clock getNet] getName]]} {
+      continue
+    }
+    set arrival [expr {[get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise] / 1.05}]
+    if {$earliest eq {} || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  expr {[mean_clock_arrival clk slow] - $earliest}
+}
+
+# Report the token branch's lead on the global routes. It is not bounded
+# here: in run E20 this estimate gave 18.2 ps before the repair and 66.9 ps
+# after it, where sign-off read 40.5 ps on the extracted tree.
+puts [format "global route: the token branch leads the registers' mean by %.1f ps" [token_branch_lead]]
 
 # Repair timing on the global routes, setup only where it fails and by
 # sizing and threshold swaps alone, which add and move no cell. Buffers and
@@ -27,6 +50,26 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_global_route.repaired.rpt]
 check_placement
+estimate_parasitics -global_routing
+puts [format "global route: after the repair the token branch leads the registers' mean by %.1f ps" [token_branch_lead]]
+
+# Repair slew again on the routes that the incremental routing left. Around
+# the crowded spine it led nets that the first repair had buffered for their
+# placement lengths over the upper tiles and back, 2.2 times as long, and
+# sign-off found 170 pins over the slew limit on them (run E18).
+for {set round 1} {$round <= $route_slew_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  set slew_faults [sta::max_slew_violation_count]
+  puts "global route: round $round, $slew_faults pins over the slew limit on the global routes"
+  if {$slew_faults == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $route_slew_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_global_route.round$round.rpt]
+  check_placement
+}
 
 estimate_parasitics -global_routing
 save_stage 5_1_global_route

@@ -42,10 +42,11 @@ set partial_macro u_partial
 
 # Feed zone, west to east: a plain mouth where the chunk data enters the
 # spine, channels with rows, gaps, and columns of two macros (south, north)
-# with their orientation. The first channel is wider by a plain pin strip
-# beside its west macros' pins, since all eight lanes' chunk data leave over
-# that edge, and the strip keeps it free for their escapes and the token wires. A bank pair's macros face one channel across it,
-# and the pair's capture and feeder registers sit in that channel.
+# with their orientation. A bank pair's macros face one channel across it,
+# and the pair's capture and feeder registers sit in that channel. The first
+# channel is wider by a plain pin strip beside its west macros' pins, since
+# every lane's chunk data leave over that edge, and the strip keeps room for
+# their escapes and the token wires.
 set feed_columns {
   mouth - {}
   macros MY {u_chunk_a1 u_chunk_a0}
@@ -90,9 +91,11 @@ set clock_layers {M4 M7}
 set route_adjustment 0.25
 set route_adjustment_m6 0.10
 
-# Repair slew at global route with a margin: a long net that its global
-# route left just under the limit came out 10% over once extracted
+# Repair slew at global route with a margin, and once more after the
+# incremental route: a long net that its global route left just under the
+# limit came out 10% over once extracted
 set route_slew_margin 10
+set route_slew_rounds 1
 
 # Scan: the configuration clock's flops on a chain of their own, whose port
 # the constraints name too
@@ -129,14 +132,22 @@ set sram_clock_lead 40
 set clock_delay_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_step 14
 
-# The token port's registers ride on the SRAMs' branch, and must stay within
-# 5% of the period (62.5 ps) of the registers' mean at the slow corner. The
-# bound keeps 4.5 ps for the difference from sign-off's extracted tree. On
-# this outline the far SRAMs reach 13 to 14 ps after the earliest token
-# register, and a bound of 55 ps left no step of the root delay that gives
-# both leads (runs E16 and E17). The reset synchronizers behind tok_ready stay
-# on the register tree.
-set token_clock_lead_max 58
+# Token branch: the token port's registers on a branch of their own from the
+# root, delayed until its earliest register leads the registers' mean at the
+# slow corner by at most the bound. Sign-off allows 62.5 ps (5% of the
+# period), and read the token lead 12.7 ps above the flow's estimate in run
+# E18, so the bound keeps about 20 ps for that. The least lead keeps hold
+# buffers off the token inputs, whose least delay is 0 from the mean, and
+# one delay step (about 14 ps) fits between the two. The branch takes strong
+# buffers only, since a BUFx4 that the builder put on its first level, from
+# the root in the spine to the feed zone, took 97 ps at the fast corner on
+# the global routes. The reset synchronizers behind tok_ready stay on the
+# register tree.
+set token_clock_root BUFx24_ASAP7_75t_L
+set token_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set token_clock_lead_max 42
+set token_clock_lead_min 20
+set token_clock_delays_max 24
 set synchronizer_stages {*sync*.stage*}
 
 # Fill

@@ -55,7 +55,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 
 define block_rules
-$(1)_ENV := BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) FLOW_SDC=$$($(1)_FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS)
+$(1)_ENV := BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) FLOW_SDC=$$($(1)_FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+  ROUTED_STAGE=$(if $($(1)_ROUTE_ECO),5_2_route_eco,5_route)
 
 $(BUILD)/$(1)/1_synth.key: $$($(1)_DEPENDS) FORCE
 	$$(call write_key,$$($(1)_RTL) $$($(1)_FLOW_SDC) $(SYNTH_SCRIPTS) flow/common/platform.tcl flow/$(1)/setup.tcl $$($(1)_INPUTS),$(SYNTH_VERSION) $$($(1)_RTL))
@@ -69,7 +70,8 @@ $(call pnr_stage,$(1),3_place,place,2_floorplan.odb)
 $(call pnr_stage,$(1),4_cts,clock,3_place.odb)
 $(if $($(1)_GLOBAL_ROUTE),$(call pnr_stage,$(1),5_1_global_route,global_route,4_cts.odb))
 $(call pnr_stage,$(1),5_route,route,$(if $($(1)_GLOBAL_ROUTE),5_1_global_route.odb,4_cts.odb))
-$(call pnr_stage,$(1),6_final,final,5_route.odb)
+$(if $($(1)_ROUTE_ECO),$(call pnr_stage,$(1),5_2_route_eco,route_eco,5_route.odb))
+$(call pnr_stage,$(1),6_final,final,$(if $($(1)_ROUTE_ECO),5_2_route_eco.odb,5_route.odb))
 
 # Timing ECO on the routed database, run when sign-off still finds violations
 $(call pnr_stage,$(1),7_eco,eco,6_final.odb)
@@ -130,7 +132,7 @@ $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/3_place.odb
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-global-route: $(BUILD)/$(1)/$(if $($(1)_GLOBAL_ROUTE),5_1_global_route,5_route).odb
-$(1)-route: $(BUILD)/$(1)/5_route.odb
+$(1)-route: $(BUILD)/$(1)/$(if $($(1)_ROUTE_ECO),5_2_route_eco,5_route).odb
 $(1)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 $(1)-eco: $(BUILD)/$(1)/7_eco.odb
 $(1)-views: $(BUILD)/$(1)/views/$(1).lef

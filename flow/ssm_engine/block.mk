@@ -14,6 +14,8 @@ ssm_engine_GDS_FILES := $(BUILD)/ssm_tile/6_final.gds
 
 # Global routing is a stage of its own, judged before detailed routing
 ssm_engine_GLOBAL_ROUTE := 1
+# An ECO on the routed database repairs what the extracted wires still miss
+ssm_engine_ROUTE_ECO := 1
 
 # Scripts that the engine's stage scripts source beside its setup
 ssm_engine_floorplan_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/pdn.tcl
@@ -21,6 +23,7 @@ ssm_engine_place_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/scan_chai
 ssm_engine_clock_INPUTS := flow/ssm_engine/figures.tcl
 ssm_engine_global_route_INPUTS := flow/ssm_engine/figures.tcl
 ssm_engine_route_INPUTS := flow/ssm_engine/figures.tcl
+ssm_engine_route_eco_INPUTS := flow/ssm_engine/figures.tcl
 
 # Port groups of the hand-off timing check
 ssm_engine_PORT_GROUPS := token=tok_* result=res_* register=cfg_* scan=scan_*

@@ -147,13 +147,12 @@ sources.VDD = [
   ["M9", 177.930, 125.000], ["M9", 172.530, 125.000], ["M9", 167.130, 125.000],
   ["M9", 231.930, 25.000], ["M9", 226.530, 25.000], ["M9", 221.130, 25.000],
   ["M9", 231.930, 75.000], ["M9", 226.530, 75.000], ["M9", 221.130, 75.000],
-  ["M9", 231.930, 125.000], ["M9", 226.530, 125.000], ["M9", 221.130, 125.000],
-  ["M9", 280.530, 25.000], ["M9", 275.130, 25.000], ["M9", 269.730, 25.000],
-  ["M9", 280.530, 75.000], ["M9", 275.130, 75.000], ["M9", 269.730, 75.000],
-  ["M9", 329.130, 25.000], ["M9", 323.730, 25.000], ["M9", 318.330, 25.000],
-  ["M9", 329.130, 75.000], ["M9", 323.730, 75.000], ["M9", 318.330, 75.000],
-  ["M9", 377.730, 25.000], ["M9", 372.330, 25.000], ["M9", 377.730, 75.000],
-  ["M9", 372.330, 75.000],
+  ["M9", 221.130, 125.000], ["M9", 280.530, 25.000], ["M9", 275.130, 25.000],
+  ["M9", 269.730, 25.000], ["M9", 280.530, 75.000], ["M9", 275.130, 75.000],
+  ["M9", 269.730, 75.000], ["M9", 329.130, 25.000], ["M9", 323.730, 25.000],
+  ["M9", 318.330, 25.000], ["M9", 329.130, 75.000], ["M9", 323.730, 75.000],
+  ["M9", 318.330, 75.000], ["M9", 377.730, 25.000], ["M9", 372.330, 25.000],
+  ["M9", 377.730, 75.000], ["M9", 372.330, 75.000],
 ]
 sources.VSS = [
   ["M9", 7.830, 1.071], ["M9", 2.430, 1.071], ["M9", 7.830, 50.000],

@@ -81,7 +81,39 @@ proc upsize_slew_drivers {} {
   puts "eco: upsized $upsized drivers of [dict size $nets] nets over the slew limit"
 }
 
-proc repair_round {round} {
+# Upsize the buffer that drives each output port across a long wire. The
+# timing model lumps that wire into the output pin, and the flow's
+# extraction and sign-off's differ most where a weak driver meets a long
+# wire. The register port's outputs came 10.0 ps above sign-off's hold slack
+# at the slow corner in their models, and 6.9 ps with this (runs E23, E25).
+proc upsize_output_buffers {} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f}
+  set upsized 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [ord::dbu_to_microns [$wire getLength]] < $::output_wire_reach} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] && [regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]
+          && [lsearch $sizes $size] >= 0 && $size ne [lindex $sizes end]} {
+        replace_cell [get_cells [$inst getName]] [lindex $sizes end]_$flavour
+        incr upsized
+      }
+    }
+  }
+  puts "eco: upsized $upsized output buffers"
+}
+
+# Run one round of edits on the routed database, then route the changed
+# nets, fill the rows again and extract
+proc edit_round {round edits} {
   set block [ord::get_db_block]
 
   # Note each cell's place and master
@@ -92,11 +124,7 @@ proc repair_round {round} {
 
   remove_fillers
   global_route -start_incremental
-  upsize_slew_drivers
-  repair_design -slew_margin $::route_slew_margin
-  if {[worst_slack -min] < $::hold_margin} {
-    repair_timing -hold -hold_margin $::hold_margin
-  }
+  eval $edits
   detailed_placement
   check_placement
 
@@ -136,6 +164,11 @@ proc repair_round {round} {
   extract_routes
 }
 
+# Upsize the output buffers first
+set output_wire_reach 20.0
+edit_round 0 upsize_output_buffers
+
+# Repair slew and hold
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set slew_faults [sta::max_slew_violation_count]
   set hold [worst_slack -min]
@@ -143,7 +176,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$slew_faults == 0 && $hold >= $hold_floor} {
     break
   }
-  repair_round $round
+  edit_round $round {
+    upsize_slew_drivers
+    repair_design -slew_margin $::route_slew_margin
+    if {[worst_slack -min] < $::hold_margin} {
+      repair_timing -hold -hold_margin $::hold_margin
+    }
+  }
 }
 
 # Save the repaired layout

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08), which the main flow does not yet use. Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
+The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,55 @@ The plan was reviewed by reading before any design work, against the requirement
      - low
      - Text corrected in the fourth outline's section, which the cut budget subsection of the specification now follows.
      - ``make engine-cut-budget``
+   * - P1
+     - The flow bounded the token lead on the global routes at 50 ps, which left 12.5 ps under sign-off's 62.5 ps against a measured difference of 12.7 ps, and that estimate moved from 18.2 to 66.9 ps across the repair there while sign-off read 40.5 ps.
+     - high
+     - The global route step only reports the token lead. The clock step's window of 20 to 42 ps on the placement is the flow's bound, and sign-off's port skew check judges the extracted tree.
+     - sign-off ``clocks`` of runs E20 (40.5 ps) and E23
+   * - P2
+     - The registers' mean was not defined, so the token lead, sign-off's port register skew and the project's 50 ps flat bound read as one rule, although a layout can meet one and miss another.
+     - high
+     - The specification defines the mean as sign-off takes it and states that the three bounds are checked on their own and must all pass.
+     - sign-off ``clocks``, ``make port-clocks`` and ``make flat-timing`` on the release run
+   * - P3
+     - Only the earliest token register is bounded, so with the branch's spread the latest can lead the mean by less than the 20 ps that keeps the token inputs clear of hold buffers.
+     - medium
+     - None in the flow. The hold repair buffers the token inputs that miss hold, and the specification states it.
+     - sign-off hold at FF (E22: +9.3 ps)
+   * - P4
+     - The chunk macros' write data, addresses and enables are driven by registers on the token branch, not the register tree, so the SRAMs' lead over their drivers is no longer the 40 ps that the SRAM branch sets, and neither hold nor setup across the two branches was stated.
+     - medium
+     - The specification states that the hold repair buffers the write inputs that miss the SRAMs' 50 ps hold need and that their setup keeps more than 100 ps. No rule bounds the difference between the two branches.
+     - sign-off slack of run E22 (setup +131.5 ps, hold +9.3 ps at FF)
+   * - P5
+     - Chains stitched by location pass between the token branch and the register tree, so shift-mode hold sees the branch's lead on those links.
+     - medium
+     - None in the stitching. The flow's hold repair covers the links in the function mode's timing, where scan paths are timed too.
+     - sign-off hold in the shift mode, and the scan shift simulation of both levels
+   * - P6
+     - The token pins' layers and spans were not given, and 480 pins cannot lie on one layer over the second pair channel (16.4 um).
+     - medium
+     - The specification gives the spans: about 5 um a lane with half the bits on M5 and half on M7, lanes 4 to 7 overhanging the second channel's macros by up to 1.9 um.
+     - floorplan check (pin sides), and detailed routing with no fault
+   * - P7
+     - The Targets metal row allowed tile signals on M6, which would close the layer on which the top routes over the tiles.
+     - medium
+     - The row now says the tile's signals stay on M2 to M5, and the tile's floorplan targets hold its top routing layer at M5.
+     - tile floorplan check
+   * - P8
+     - The freeze section's outline table gave only release 1.0's outlines, so a reader could not tell whether the limits bound each dimension or the area, or whether the new tile (70.2 um high) breaks them.
+     - medium
+     - The section names both outlines and states that the limits bound die area alone (2,660 um2 for the tile, 63,962 um2 for the top's bounding box).
+     - sign-off ``goals`` at both levels
+   * - P9
+     - The top's drop is analysed with the tiles' supply fed at every M6 strap, and the tile's with every strap ideal, so the drop along a tile's straps between the top's vias onto them falls in neither share.
+     - medium
+     - Open. It needs a flat drop analysis of the top with the tiles' grids, which neither level's sign-off runs.
+     - not covered
+   * - P10
+     - The cut budget gave M6's 1,419 free tracks of the first macro column as after the reserve, and the top level text placed E11's overflow in the first pair channel rather than in the notch margin at its upper end.
+     - low
+     - Text corrected.
+     - ``make engine-cut-budget``
+
+The same reading raised points that are not faults. The tile origins (39.072, 78.000, 116.880 and 155.808 um) lie exactly on the M5 grid, which the rounded figures in the region table hide. The spine of 18.63 um follows from the notch's lower edge, which the macro stack sets, and the die height, so the notch's height is an outcome and not an input. The discretization block's size is not given in the requirements, so the specification cannot show that the smaller notch (151.524 x 64.260 um against 158.436 x 64.530 um) still holds it, and an integrator must check it. The crosstalk of the top's M6 wires over the tile is row C7. The pipeline's two spine stages and the FIFO depth belong to the frozen RTL and were not changed by the outline.

@@ -26,7 +26,7 @@ Views
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode as sign-off reads them, with the port budgets resolved against a register clock pin near the mean clock arrival
 
-The engine is an L, which LEF cannot draw as a macro's outline. Its LEF gives the enclosing rectangle of 396.144 x 161.46 um as ``SIZE`` and obstructs the notch on every routing layer, M1 to M9 and Pad, so your router keeps its wires out of it. Note that a block that you place in the notch overlaps the engine's rectangle and obstruction, so your placer must allow that overlap. The GDS holds the L itself as the outline polygon on layer 235/0.
+The engine is an L, which LEF cannot draw as a macro's outline. Its LEF gives the enclosing rectangle of 378.864 x 161.19 um as ``SIZE`` and obstructs the notch on every routing layer, M1 to M9 and Pad, so your router keeps its wires out of it. Note that a block that you place in the notch overlaps the engine's rectangle and obstruction, so your placer must allow that overlap. The GDS holds the L itself as the outline polygon on layer 235/0.
 
 The merge that builds each level's stream reads the platform's cells and then the tile's stream, which holds them again, and the reader adds the second copy to the first. The hand-off stream drops every repeated shape (18,611 in the engine, 370 in the tile, some of them in the platform's own cells), and the check below shows that each of its cells holds the same distinct shapes and instances as the stream that sign-off judged. The three SRAM cells are empty in both levels' streams, because the platform ships them as stubs, so you must merge their layouts yourself.
 
@@ -50,8 +50,8 @@ Checks
      - notch open on M8, or Pad closed over the rectangle: fails
    * - ``LEVEL-view-gds``
      - GDS: one top cell of the level's name, its box against the LEF outline, the outline polygon against the die, nothing in the notch, every placed master present, each shape once, the same geometry as the routed stream, and the tile inside the engine against the tile's own stream
-     - pass, 153 masters
-     - pass, 189 masters, 3 empty SRAM stubs, 164 cells under the tile alike
+     - pass, 152 masters
+     - pass, 199 masters, 3 empty SRAM stubs
      - tile cell cleared: fails
    * - ``LEVEL-view-read``
      - the LEF read by the router beside the technology LEF and one instance placed in a scratch design, and each model read alone by the timer with its cell, pins and arcs reported, failing on any warning
@@ -60,16 +60,16 @@ Checks
      - a pin on M10: fails
    * - ``LEVEL-view-timing``
      - each corner's model in a scratch design with sign-off's port constraints and on-chip variation derate, against sign-off's worst port slacks of each group: the model's slack may lie at most 10 ps above sign-off's and 25 ps below it
-     - pass, within 6.0 ps
-     - pass, 20.3 ps below at most and 9.3 ps above
+     - pass, within 10 ps above and 25 ps below
+     - fails on ``tok_ready``'s hold at SS (11.8 ps above); every other figure within 18.4 ps below and 7.6 ps above
      - fast model as slow: fails
    * - ``LEVEL-view-equiv``
      - the hand-off netlist against the RTL with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs removed, the engine with the tiles and SRAMs compared at their pins
-     - pass, 5.5 s
-     - pass, 21 s
+     - pass, 2.9 s
+     - pass, 12.9 s
      - one AND made an OR: fails
 
-The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs look up to 14 ps (tile) and 35 ps (engine) optimistic, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of release run R1 (the same layouts as runs T8 and E9e). A model's clock-to-output is pessimistic by up to 20.3 ps, which only costs you margin. Its output hold slack lies up to 9.3 ps above sign-off's (token output at SS), so keep 10 ps of hold margin at the engine's outputs when you time with the models, or time the outputs flat with the engine's netlist and parasitics.
+The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs look up to 14 ps (tile) and 35 ps (engine) optimistic, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of run E25, the layout of release 1.1. A model's clock-to-output is pessimistic by up to 18.4 ps, which only costs you margin. Its output hold slack lies up to 11.8 ps above sign-off's, at ``tok_ready`` at SS, which is 1.8 ps beyond what the check allows and is listed as a miss; the other outputs lie at most 7.6 ps above at SS, and ``tok_ready`` 9.8 ps at TT and 8.1 ps at FF. Keep 12 ps of hold margin at the engine's outputs when you time with the models, or time the outputs flat with the engine's netlist and parasitics. About 7 ps of ``tok_ready``'s difference comes from the layout flow's extraction against sign-off's along the token clock branch's long wires.
 
 .. list-table::
    :header-rows: 1
@@ -78,29 +78,29 @@ The timing check counts every port delay from the reference pin's late clock arr
      - Sign-off slack (ps)
      - Model slack (ps)
    * - token inputs, setup
-     - 220.6
-     - 217.1
+     - 190.6
+     - 190.2
    * - token inputs, hold
-     - 46.5
-     - 41.6
+     - 71.0
+     - 61.8
    * - ``tok_ready``, clock to output
-     - 322.4
-     - 302.1
+     - 243.2
+     - 224.8
    * - ``tok_ready``, hold
-     - 192.8
-     - 202.1
+     - 140.6
+     - 152.4
    * - result outputs, clock to output
-     - 202.0
-     - 187.7
+     - 270.0
+     - 260.0
    * - result outputs, hold
-     - 167.3
-     - 174.4
+     - 137.6
+     - 145.2
    * - register port outputs, hold
-     - 161.0
-     - 167.9
+     - 149.4
+     - 156.3
    * - scan outputs, clock to output
-     - 185.3
-     - 182.1
+     - 178.3
+     - 164.7
 
 Not checked
 -----------
@@ -115,9 +115,9 @@ Not checked
 Outline and pins
 ----------------
 
-The engine is an L: the die rectangle less its north-east corner, 40% of the width and 40% of the height, where the discretization block abuts. The token stream's 962 pins lie along the notch's lower edge in lane order, lane 0 at the west end, so that the discretization block's lanes meet them without crossing. The result stream is on the west edge beside the spine. The register port, clocks, resets and scan pins are on the south edge. The die is 396.144 x 161.460 um with its origin at the south-west corner, and the notch is the rectangle from (237.708, 96.930) to the north-east corner. The token pins lie on the notch's lower edge (y = 96.93 um) from x = 258.2 to 362.4 um, ``tok_valid`` and most of ``tok_data`` on M5 and the rest on M7. The result pins are on M4 on the west edge from y = 87.2 to 111.5 um. The register port, ``clk``, ``cfg_clk``, both resets, ``test_mode``, ``scan_en`` and the 64 scan pins are on M7 on the south edge from x = 2.3 to 214.2 um. The supply pins are the M9 straps of both rails. The exact pin shapes are in the LEF.
+The engine is an L: the die rectangle less its north-east corner, 40% of the width and 39.9% of the height, where the discretization block abuts. The die is 378.864 x 161.190 um with its origin at the south-west corner, and the notch is the rectangle from (227.340, 96.930) to the north-east corner (151.524 x 64.260 um). Check that your discretization block fits it. The token stream's 962 pins lie along the notch's lower edge (y = 96.93 um) in lane order, lane 0 at the west end, so that the discretization block's lanes meet them without crossing: lanes 0 to 3 from x = 238.7 to 258.7 um and lanes 4 to 7 from x = 325.1 to 345.1 um, each lane's data bits half on M5 and half on M7, with ``tok_valid`` on M5 and ``tok_ready`` on M7 at the west end. The result pins are on M4 on the west edge from y = 87.2 to 111.2 um. The register port, ``clk``, ``cfg_clk``, both resets, ``test_mode``, ``scan_en`` and the 64 scan pins are on M7 on the south edge from x = 2.3 to 192.6 um. The supply pins are the M9 straps of both rails. The exact pin shapes are in the LEF.
 
-The tile is 43.20 x 61.56 um with every signal pin on M5 along its north edge. In the engine the upper row of tiles is mirrored about the x axis, so that every tile faces the spine between the rows.
+The tile is 37.80 x 70.20 um with every signal pin on M5 along its north edge. Its signals stay on M2 to M5, and its supply pins are M6 straps, between which the engine routes its own signals over the tile. In the engine the upper row of tiles is mirrored about the x axis, so that every tile faces the spine between the rows.
 
 Keep-outs and blockages
 -----------------------
@@ -141,7 +141,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-The clock reaches the engine's registers at a mean of 261 ps at SS, 194 ps at TT and 157 ps at FF from ``clk`` (``cfg_clk``: 66, 46 and 36 ps), in run E9e and release run R1. The SRAMs and the token port's registers hang on an early branch from the root that leads that mean by 44 to 51 ps at SS and about 22 ps at FF, and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 271 ps at SS, 201 ps at TT and 163 ps at FF from ``clk`` (``cfg_clk``: 158, 120 and 99 ps), in sign-off's run of E25, the layout of release 1.1. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS and about 22 ps at FF in the layout flow's estimate. The token port's registers hang on a branch of their own, whose earliest register leads the mean by 40.5 ps at SS in sign-off (their mean by about 36 ps at SS and 16 ps at FF), and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------
@@ -192,16 +192,16 @@ Power
 Supply hook-up
 ~~~~~~~~~~~~~~
 
-The engine's grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh on M8 and M9: straps of 1.6 um at a pitch of 5.4 um for each rail, VDD and VSS alternating, M8 horizontal and M9 vertical. The M9 straps are the engine's supply pins. Each tile brings its own grid up to M6, which the engine's M7 straps join. The SRAMs' M4 supply stripes are joined by M5 and M6 straps of the engine.
+The engine's grid has rails on M1 and M2, straps on M5, M6 (off the tiles) and M7, and a mesh on M8 and M9: straps of 1.6 um at a pitch of 5.4 um for each rail, VDD and VSS alternating, M8 horizontal and M9 vertical. The M9 straps are the engine's supply pins. Each tile brings its own grid up to M6, which the engine's M7 straps join. The SRAMs' M4 supply stripes are joined by M5 and M6 straps of the engine.
 
-Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 61 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
+Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 59 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
 
-The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Release run R1 measured 1.51% on VDD and 1.43% on VSS inside the engine, and run T2 0.08% inside a tile. Every SRAM counts 2 mW in that analysis.
+The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E25 measured 1.60% on VDD and 1.80% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-At TT and the workload's activity (the testbench's workload, 2,600 ns), release run R1 gives 105.5 mW for the engine, 274 nJ for the workload. Of that, 85.1 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 20.5 mW is in the engine's own cells: 2.8 mW in its clock tree, 9.4 mW in its registers and 8.3 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
+At TT and the workload's activity (the testbench's workload, 2,600 ns), run E25 gives 109.1 mW for the engine, 284 nJ for the workload. Of that, 85.2 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 23.9 mW is in the engine's own cells: 3.0 mW in its clock tree, 9.2 mW in its registers and 11.7 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
 
 Estimates
 ---------

@@ -234,7 +234,13 @@ Clock tree
 
 The top's tree starts near the middle of the spine and reaches the eight tile clock pins, the SRAMs and the top's registers. The tiles' timing views give their own insertion delay, and the top's tree is balanced to it. The SRAMs need 50 ps of hold on every input, so their clock pins are disconnected before the tree is built and joined afterwards to a branch nearer the root, where they are clocked slightly before the registers that drive them. This moves margin from the SRAM input setup paths to their hold paths, and the read paths, which then launch earlier, gain it back. Delaying the SRAM clock instead would add its delay to every hold requirement.
 
-The token port's registers (the 1,009 flip-flops that ``tok_valid`` and ``tok_data`` reach and those that drive ``tok_ready``, without the reset synchronizers) are on the SRAMs' branch as well. The token inputs' least delay is 0 from the registers' mean arrival, so a token register that lags the mean needs hold buffers on its input, and on the register tree they lagged it by about 23 ps at the slow corner, which took 4,451 buffers. The register tree is then delayed at its root, one buffer at a time, until the SRAMs lead the mean by at least 40 ps at the slow corner, and no further than the earliest token register leading it by 55 ps. Sign-off holds every port register within 5% of the period (62.5 ps) of the mean, and the token group keeps its own skew small because it sits on one branch. Run E9e gives a token lead of 50.9 ps at the slow corner, an SRAM lead of 21.8 ps at the fast corner, and 2,154 hold buffers in the top, against 4,853 before (record engine-06).
+The token port's registers (the 1,009 flip-flops that ``tok_valid`` and ``tok_data`` reach and those that drive ``tok_ready``, without the reset synchronizers) hang on a third branch of their own from the root, built balanced from strong buffers only. The token inputs' least delay is 0 from the registers' mean arrival, so a token register that lags the mean needs hold buffers on its input: on the register tree they lagged it by about 23 ps at the slow corner, which took 4,451 buffers. Release 1.0 hung them on the SRAMs' branch. On the fourth outline the far SRAMs arrive 13 to 14 ps after the earliest token register on that branch, so no step of the root delay gave the SRAMs their lead with the token registers inside the bound below, and sign-off read the token lead 12.7 ps above the flow's estimate, 68.0 ps (run E18). With a branch of their own the two leads are set apart. The register tree is delayed at its root, one buffer (about 14 ps) at a time, until the latest SRAM leads the registers' mean by at least 40 ps at the slow corner. The token branch is then delayed at its own root until its earliest register leads that mean by at most 42 ps, and the clock step stops with an error when the SRAMs' lead is under 40 ps or the token lead lies outside 20 to 42 ps. Both leads are taken on the placement's wires. The global route step reports the token lead but does not bound it, because its estimate moved from 18.2 ps to 66.9 ps across the repair there while sign-off read 40.5 ps on the same layout (run E20).
+
+The registers' mean is the mean clock arrival over every register of the clock, as sign-off takes it, with the late arrival less its 5% derate. The port budgets count from it, so each token input's least delay of 0 and each token output's budget refer to that mean and not to the token branch's own. Only the earliest token register is bounded. The branch spreads by a few picoseconds, so its latest register may lead the mean by less than 20 ps, and the hold repair buffers any token input that then misses hold.
+
+The token branch's registers also drive the chunk macros' write data, addresses and enables, while the SRAMs lead the mean by 40 ps or more. The SRAMs may therefore capture before or after those registers launch, by up to about 20 ps either way on this outline. The hold repair buffers the write inputs that miss the SRAMs' 50 ps hold need, and their setup paths keep more than 100 ps of slack at the slow corner (run E22).
+
+Three bounds apply to the port registers' clock, and each is checked on its own. Sign-off holds every port register within 5% of the period (62.5 ps) of the registers' mean at each corner. The clock step's window of 20 to 42 ps on the placement lies under it, with room for the 11 to 13 ps by which sign-off's extracted tree has read the token lead above the flow's estimate (runs E18 and E22). The project's own bound, in flat timing, is 50 ps of skew among the registers of each port group and across the tile edge (Targets). A layout can meet one of these and miss another, so all three must pass.
 
 Scan
 ~~~~
@@ -251,12 +257,12 @@ Both outlines are derived from the synthesized netlists and the macro sizes. The
 Tile
 ~~~~
 
-With every register as its scan twin the tile's cells take 1,449 um2, which at 58% utilization needs a core of 2,499 um2. A core width of 42.12 um keeps four tiles side by side in the top's west block, so the core is 42.12 x 59.40 um and the die 43.20 x 61.56 um with 1.08 um margins north and south and 0.54 um east and west. Every signal pin is on M5 along the north edge at 0.096 um pitch: the chunk stream and carry load at the west end, clock, reset and scan in the middle, and the lane outputs at the east end, each bus in bit order from west to east. Rails on M1 and M2 follow the rows, M5 straps run north to south at 1.8 um pitch and M6 straps east to west at 1.35 um pitch. The M6 straps are the tile's supply pins. They were set this close on an estimate of 3.7% drop at the stock 5.4 um pitch, which was wrong: the tile with its M6 straps at 5.4 um drops 0.069% on VDD and 0.071% on VSS (run T7), against 0.069% and 0.080% at 1.35 um (run T5), both far within the tile's 1%. The pitch stays at 1.35 um because the tile's signals hardly use M6 and the signed-off tile has it. The top's drop with the wider pitch in the tiles has not been measured.
+With every register as its scan twin the tile's cells take 1,449 um2, which at 58% utilization needs a core of 2,499 um2. A core width of 36.72 um keeps four tiles side by side in the top's west block, and the rows are rounded down, since the utilization is a floor: the core is 36.72 x 68.04 um in 252 rows and the die 37.80 x 70.20 um (2,653.6 um2) with 1.08 um margins north and south and 0.54 um east and west. Every signal pin is on M5 along the north edge at 0.096 um pitch: the chunk stream and carry load at the west end, clock, reset and scan in the middle, and the lane outputs at the east end, each bus in bit order from west to east. The tile routes its signals on M2 to M5. Rails on M1 and M2 follow the rows, M5 straps run north to south at 1.8 um pitch and M6 straps east to west at 1.35 um pitch. The M6 straps are the tile's supply pins, and the top routes its own signals on M6 between them. The tile drops 0.077% on VDD and 0.068% on VSS (run T9), far within its 1%; the pitch stays at 1.35 um, because the top routes over it and the tile's drop does not ask for a wider one. Release 1.0's tile was 43.20 x 61.56 um with signals up to M6.
 
 Top level
 ~~~~~~~~~
 
-The top is an L: the die rectangle less its north-east notch, 40% of the width and 40% of the height, where the discretization block sits. The notch's lower edge must lie above the SRAMs that stand under it. Two rows of 64x256 macros (46.8 um each, 1.1 um apart) need 96.9 um, which sets the notch's lower edge at 96.93 um and so the die height at 161.46 um. The west block (two rows of tiles with a 36 um spine between them and 1.08 um margins) fits that height exactly. The width then follows from the four tile columns, the macro columns and their channels: 396.144 um, with the notch from x = 237.708 um. The die is 53,738 um2 against the plan's 67,032.
+The top is an L: the die rectangle less its north-east notch, where the discretization block sits. The notch takes 40% of the die's width and 64.26 um of its 161.19 um height (39.9%, set by the rows above the SRAM stack). The notch's lower edge must lie above the two rows of chunk macros that stand under it: two rows of 64x256 macros (46.8 um each, 1.1 um apart) need 96.9 um, which sets the notch's lower edge at 96.93 um. The west block holds two rows of tiles (37.80 x 70.20 um each) with the spine between them, and the spine is raised until the macro rows fit under the notch, which makes it 18.63 um and the die 161.19 um high. The width follows from the four tile columns, the macro columns and their channels: 378.864 um, with the notch from x = 227.340 um. The die is 51,332 um2 (61,069 um2 bounding box) against the plan's 67,032 and release 1.0's 53,738.
 
 .. list-table::
    :header-rows: 1
@@ -268,30 +274,30 @@ The top is an L: the die rectangle less its north-east notch, 40% of the width a
      - x 1.3 to 34.5
      - ``u_partial`` (R180) at the top and ``u_carry_lo`` (MY) below. The partial store, rounding and result FIFO sit at the spine's west end beside them and the result pins
    * - west block
-     - x 39.1 to 215.2
-     - four columns of tiles, lanes 2k in the upper row (MX) and 2k+1 in the lower row (R0), 1.1 um apart, all facing the spine
+     - x 39.1 to 193.6
+     - four columns of tiles 1.1 um apart, lanes 2k in the upper row (MX, from y = 89.91 um) and 2k+1 in the lower row (R0, from y = 1.08 um), all facing the spine
    * - spine
-     - y 62.6 to 98.8
-     - chunk-data pipeline to the tiles, lane sums, carry distribution, rounding
+     - y 71.3 to 89.9
+     - chunk-data feed registers beside the tile pins they drive, lane sums, carry distribution, rounding; a plain strip of 2.70 um along its middle (y 79.38 to 82.08 um) holds no rows
    * - spine's east end
-     - x 218.6 to 235.3
-     - ``u_carry_hi`` (R0) north of the spine, beside the mouth to the feed zone
+     - x 193.6 to 227.3, above the spine
+     - ``u_carry_hi`` (R0) at x = 198.7 um, with a plain channel of 5.0 um beside the east tiles
    * - feed zone
-     - x 226.8 to 394.0, y 1.1 to 95.8
-     - the eight chunk macros as four columns of two, bank pairs facing each other across shared pin channels, the feeders in those channels and under the token pins
+     - x 193.6 to 377.8, y 1.1 to 95.8
+     - a plain mouth of 11.6 um where the chunk data enters the spine, then the eight chunk macros as four columns of two (MY, R0, MY, R0 from x = 205.2, 259.2, 293.8 and 343.4 um), bank pairs facing each other across shared pin channels, the first channel with a plain pin strip of 4.32 um (x 239.53 to 243.85 um) beside its west macros' pins; the capture and feeder registers in those channels and under the token pins
 
 The lane sums therefore flow west along the spine to the partial macro, and the rounded results leave at the west edge a short way from it, while the chunk data flows west from the feed zone. Every macro stands upright (R0, MY, MX or R180). ASAP7's gates and fins run one way on the whole die, so a macro turned 90 degrees could not be built, although its abstract would pass placement, DRC and LVS. That is why the plan's carry macros along the spine were moved. Plain channels are at most 12 um wide, and rows narrower than 14 um beside a macro are dropped, because they would get no tap.
 
-Token pins lie along the notch's lower edge in lane order. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The top routes signals on M2 to M7 and carries its supply mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps.
+Token pins lie along the notch's lower edge in lane order, each lane's 120 data bits in about 5 um with half of them on M5 and half on M7. Lanes 0 to 3 lie over the first pair channel and its pin strip (x 238.8 to 258.7 um) and lanes 4 to 7 over the second channel (x 325.1 to 345.1 um), overhanging its macros by up to 1.9 um. The result pins are on the west edge at the spine. The register port, clocks, resets and scan pins are on the south edge. The tile routes its signals on M2 to M5 and keeps M6 for its supply straps, which are its supply pins, so the top routes over the tiles on M6 between those straps. The top routes signals on M2 to M7. Its supply runs on the M1 and M2 rails, M5 straps at 5.4 um pitch, M6 straps at 10.8 um pitch that stay off the tiles, M7 straps at 5.4 um pitch and a mesh on M8 and M9 at 5.4 um pitch, with macro grids over the SRAMs' M4 supply pins and connections to the tiles' M6 straps. The cut budget counts the tracks that these straps leave.
 
-The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%, and this outline misses it: 35.4% at placement and 37.3% after routing (run R1, whose layout is that of E9e; E8 gave 35.4% and 39.5%). The spine holds about half the rows, and its height is set by routing, not by its logic. About 1,350 nets (the chunk data and the lane products) run along it past the east tile column, which at about 44 horizontal tracks a micron needs the 36 um that the tile rows leave. Three outlines that take rows out of the spine were taken to global routing, and none routed (records engine-05 and engine-07). A tile of the same area but 37.80 x 70.47 um lowered the spine to 17.94 um and met the target at placement (51.4%), but global routing failed in the spine (run E6). Plain channels along the tile rows' outer edges gave 57.4% at placement, but the nets stayed in the spine and overflowed over the east tiles (run E10). A tile of 37.80 x 70.20 um with its signals on M1 to M5, so that the top routes over it on M6, gave 52.6% at placement and a spine with room to spare, but the first pair channel under the notch then overflowed (run E11). The target is kept open in the pending list with this cause. A fourth outline, built from the cut budget below, routes at 53.4% (run E18) but does not yet pass sign-off (record engine-08).
+The top's utilization is the top's own placed cells over the rows that remain once the rows are cut around tiles and macros and every piece under 14 um is dropped, that is the core less tiles, macros, keep-outs and plain channels. The target is 52%. Release 1.0's outline (396.144 x 161.460 um, tiles of 43.20 x 61.56 um and a spine of 36 um) reached only 35.4% at placement, because the spine's height was set by the nets that run along it. Three outlines that took rows out of the spine failed global routing (records engine-05 and engine-07): a taller tile (E6, 51.4% at placement), plain channels along the tile rows' outer edges (E10, 57.4%), and the present tile with the top routing over it on M6 (E11, 52.6%), which moved the overflow to the notch margin at the first pair channel's upper end. The fourth outline, built from the cut budget below, holds the tiles' feed registers beside their pins in the spine during global placement and widens the first pair channel by the plain pin strip (record engine-08). It places at 53.4% and routes with no overflow; release 1.1 uses it, and its routed utilization is given with the release run in the README.
 
-The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it.
+The bumps lie on a 50 um grid for each rail, VSS at the engine's origin and VDD half a pitch away in both axes. Every M9 strap under a bump is a feed point, and a bump that overhangs the die's edge or the notch feeds the ends of the straps under it. The floorplan writes the feed points for its outline, and the sign-off settings carry them.
 
 Cut budget
 ~~~~~~~~~~
 
-Each cut is a line across which a group of signals must pass. A signal is one net with its buffers and inverters followed through, counted by the cells and pins at its ends, and it crosses a line when its ends lie on both sides within the line's span. Tracks are those of each layer that crosses the line, less those under an obstruction, pin or supply shape of that layer with its spacing, and the router keeps 25% of each layer (10% of M6) for the detailed router. The lines over the macro columns run from the die's south edge to the notch, and those at the tile columns from the south edge to the north edge, so no signal between their sides can avoid them. Over the macros only M6 crosses a vertical line, with M2 and M4 in the 1.1 um above them. The channel lines count only the signals whose every end lies within the channel and its two macro columns, because the others can climb over the macros on M5 and M7. The line across the feed zone is open at the tiles' east edge, where a signal can also rise on M7 over the lower tiles. The figures come from ``make engine-cut-budget`` on the placed database: E11's outline placed again at four threads (52.6%, as in E11) and run E18 of the fourth outline, which holds the tiles' feed registers beside their pins in the spine and widens the first pair channel by a plain pin strip of 4.32 um (record engine-08). The main flow keeps release 1.0's outline until that outline passes sign-off.
+Each cut is a line across which a group of signals must pass. A signal is one net with its buffers and inverters followed through, counted by the cells and pins at its ends, and it crosses a line when its ends lie on both sides within the line's span. Tracks are those of each layer that crosses the line, less those under an obstruction, pin or supply shape of that layer with its spacing, and the router keeps 25% of each layer (10% of M6) for the detailed router. The lines over the macro columns run from the die's south edge to the notch, and those at the tile columns from the south edge to the north edge, so no signal between their sides can avoid them. Over the macros only M6 crosses a vertical line, with M2 and M4 in the 1.1 um above them. The channel lines count only the signals whose every end lies within the channel and its two macro columns, because the others can climb over the macros on M5 and M7. The line across the feed zone is open at the tiles' east edge, where a signal can also rise on M7 over the lower tiles. The figures come from ``make engine-cut-budget`` on the placed database: E11's outline placed again at four threads (52.6%, as in E11) and run E18 of the fourth outline, which holds the tiles' feed registers beside their pins in the spine and widens the first pair channel by a plain pin strip of 4.32 um (record engine-08).
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +309,7 @@ Each cut is a line across which a group of signals must pass. A signal is one ne
      - E18 signals (use)
    * - first macro column (``u_chunk_a0``, ``u_chunk_a1``)
      - all 960 chunk-data bits to the spine, bank addresses and enables, the feeders' control
-     - 1,389 (M6 1,419 free, M2 and M4 only above the macros)
+     - 1,389 (M6 1,419 free before the reserve, M2 and M4 only above the macros)
      - 1,044 (75%)
      - 1,079 (78%)
    * - second and third macro columns
@@ -376,7 +382,7 @@ Targets
    * - plain channels
      - at most 12 um
    * - metal
-     - tile M1 to M6, top M1 to M7 for signals with M8 and M9 for power
+     - tile M1 to M6, top M1 to M7 for signals with M8 and M9 for power (the tile's signals stay on M2 to M5, so that the top routes over it on M6)
    * - static IR drop
      - 3% a rail in all, shared as 1% in a tile and 2% at the top, each SRAM counted at 2 mW
    * - latency
@@ -395,22 +401,35 @@ RTL freeze
 
 The RTL is frozen as of the commit that adds this section. Both levels have reached GDS and a whole sign-off run at this RTL, with flat timing and the project's own checks (runs T5 and E8). After the freeze, a change to the RTL needs a reason from a report, a review or a failing test, given in its commit and in the run record that follows it.
 
-The outlines at the freeze, which the limits take over:
+The limits take the die area at the freeze as an upper bound for each level (2,660 um2 for the tile and 63,962 um2 for the top's bounding box), not its width or height. Release 1.0 used the freeze outlines, and release 1.1 uses the fourth outline, which meets both bounds:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Width
      - Height
      - Die area
    * - ``ssm_tile``
+     - 1.0
      - 43.200 um
      - 61.560 um
      - 2,659.4 um2
+   * - ``ssm_tile``
+     - 1.1
+     - 37.800 um
+     - 70.200 um
+     - 2,653.6 um2
    * - ``ssm_engine``
+     - 1.0
      - 396.144 um, less a notch of 158.436 um from x = 237.708 um
      - 161.460 um, less a notch of 64.530 um from y = 96.930 um
      - 53,737.5 um2 (63,961.4 um2 bounding box)
+   * - ``ssm_engine``
+     - 1.1
+     - 378.864 um, less a notch of 151.524 um from x = 227.340 um
+     - 161.190 um, less a notch of 64.260 um from y = 96.930 um
+     - 51,332 um2 (61,069 um2 bounding box)
 
-The tile's outline gives 58% at its core (62% with the taps and repair buffers after routing). The top's utilization target of 52% would need about 2,950 um2 fewer rows, which the spine's routing does not allow, as derived above.
+Both tile outlines give 58% at the core. The top's utilization target of 52% is a floor at placement, met by the fourth outline (53.4%) and missed by the freeze outline (35.4%).

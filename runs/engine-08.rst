@@ -133,3 +133,5 @@ Comparison
      - 68.0 ps, failed
 
 Not run in these trials: detailed routing of E13, E14, E16 and E17, any sign-off run of E12 to E17, the whole sign-off run of E18 (its bench, coverage, mutants, equivalence, gatesim, DRC and LVS among them), flat timing of E18 and the project's own checks on it other than the floorplan checks and the scan shift simulation of both levels, which passed (17 of 17).
+
+Record engine-09 fixes the three failures of E18 and takes this outline to release 1.1.

@@ -391,3 +391,102 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2, 31,831 cells
      - engine-08.rst
+   * - T10
+     - ssm_tile
+     - release-1.1 work
+     - T9's scripts rebuilt on another machine; whole sign-off SIGNOFF PASS, figures recorded
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2, 9,799 cells
+     - engine-09.rst
+   * - E19
+     - ssm_engine
+     - not kept
+     - E18 with the token registers on a branch of their own and three slew repairs on the global routes; a BUFx4 on the branch gave 5,815 hold buffers, and global routing failed in the second slew repair
+     - -136.9 (global route)
+     - not reached
+     - -22.7 (global route)
+     - failed (151% near the spine's east end)
+     - not run
+     - 61,069 um2
+     - engine-09.rst
+   * - E20
+     - ssm_engine
+     - not kept
+     - strong buffers on the token branch, one more slew repair on the global routes, one round of slew repair on the routed database; sign-off groups: port skew 40.5 ps, 7 slew pins, hold +1.1 ps
+     - +131.6 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - 0
+     - 61,069 um2, 34,874 cells
+     - engine-09.rst
+   * - E21
+     - ssm_engine
+     - not kept
+     - up to three routed repair rounds with hold repair below 5 ps; 2 slew pins left at sign-off on a short net routed 246 um
+     - +95.5 (routed, flow)
+     - 0
+     - +10.2 (routed, flow)
+     - 0
+     - 0
+     - 61,069 um2, 35,314 cells
+     - engine-09.rst
+   * - E22
+     - ssm_engine
+     - not kept
+     - routed repair upsizes the drivers of nets over the slew limit, eight rounds (none left after five); sign-off timing, parasitics, power and drop groups pass
+     - +131.5 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 61,069 um2, 35,287 cells
+     - engine-09.rst
+   * - E23
+     - ssm_engine
+     - not kept
+     - E22 with the global route step's token bound dropped, layout byte for byte E22's; whole sign-off SIGNOFF PASS; own checks pass but the engine's model check (``tok_ready`` hold at SS 12.4 ps above sign-off)
+     - +131.5 (sign-off), +28.5 flat
+     - 0
+     - +9.3 (sign-off), +9.3 flat
+     - 0
+     - 0
+     - 61,069 um2, 35,287 cells
+     - engine-09.rst
+   * - E24
+     - ssm_engine
+     - not kept
+     - output buffers moved beside their pins on the routed database; model check worse (``tok_ready`` 16.5 ps, register and scan outputs 11.6 ps above)
+     - +131.5 (sign-off)
+     - 0
+     - not measured
+     - 0
+     - 0
+     - 61,069 um2, 35,289 cells
+     - engine-09.rst
+   * - E25
+     - ssm_engine
+     - release-1.1 work
+     - output buffers on nets over 20 um upsized on the routed database; whole sign-off SIGNOFF PASS, figures recorded; own checks pass but the model check (``tok_ready`` hold at SS 11.8 ps above sign-off); the layout of release 1.1
+     - +131.8 (sign-off), +28.5 flat
+     - 0
+     - +9.1 (sign-off), +9.2 flat
+     - 0
+     - 0
+     - 61,069 um2, 35,282 cells
+     - engine-09.rst
+   * - E26
+     - ssm_engine
+     - not kept
+     - every output buffer upsized; model check still fails (``tok_ready`` 12.1 ps above at SS)
+     - +131.8 (sign-off)
+     - 0
+     - not measured
+     - 0
+     - 0
+     - 61,069 um2
+     - engine-09.rst

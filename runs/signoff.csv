@@ -2,31 +2,31 @@ name,figure,value
 ssm_engine,bench_steady_end_ns,2181.9
 ssm_engine,bench_steady_start_ns,421.9
 ssm_engine,bench_updates_per_cycle,32
-ssm_engine,cell_area_um2,4490.44
-ssm_engine,core_area_um2,57118.6
-ssm_engine,die_area_um2,63961.4
+ssm_engine,cell_area_um2,5231.3
+ssm_engine,core_area_um2,54273.8
+ssm_engine,die_area_um2,61069.1
 ssm_engine,excepted_endpoints,2336
 ssm_engine,exceptions,16
-ssm_engine,hold_slack_ns,0.010299
+ssm_engine,hold_slack_ns,0.009142
 ssm_engine,max_delays_ns,1.25
 ssm_engine,period_ns,1.25
-ssm_engine,power_mw,105.543
-ssm_engine,setup_slack_ns,0.136568
-ssm_engine,synth_cells,20788
+ssm_engine,power_mw,109.096
+ssm_engine,setup_slack_ns,0.13175
+ssm_engine,synth_cells,20767
 ssm_engine,timed_endpoints,42008
-ssm_engine,wire_length_um,596238
+ssm_engine,wire_length_um,681036
 ssm_tile,bench_steady_end_ns,2181.9
 ssm_tile,bench_steady_start_ns,421.9
 ssm_tile,bench_updates_per_cycle,32
-ssm_tile,cell_area_um2,1534.52
-ssm_tile,core_area_um2,2501.93
-ssm_tile,die_area_um2,2659.39
+ssm_tile,cell_area_um2,1529.62
+ssm_tile,core_area_um2,2498.43
+ssm_tile,die_area_um2,2653.56
 ssm_tile,excepted_endpoints,0
 ssm_tile,exceptions,2
-ssm_tile,hold_slack_ns,0.008317
+ssm_tile,hold_slack_ns,0.008837
 ssm_tile,period_ns,1.25
-ssm_tile,power_mw,4.70222
-ssm_tile,setup_slack_ns,0.043598
+ssm_tile,power_mw,4.72494
+ssm_tile,setup_slack_ns,0.034845
 ssm_tile,synth_cells,8942
 ssm_tile,timed_endpoints,8395
-ssm_tile,wire_length_um,34615.8
+ssm_tile,wire_length_um,36384.7

@@ -490,3 +490,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2
      - engine-09.rst
+   * - R2
+     - ssm_tile
+     - 98301a3
+     - release 1.1: clean clone, ``make signoff`` with ``--release``, SIGNOFF PASS; layout byte for byte that of T10
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2, 9,799 cells
+     - release-2.rst
+   * - R2
+     - ssm_engine
+     - 98301a3
+     - release 1.1: clean clone, ``make signoff`` with ``--release``, SIGNOFF PASS; own checks pass but the engine's model check on ``tok_ready``; layout byte for byte that of E25
+     - +131.8 (sign-off), +28.5 flat
+     - 0
+     - +9.1 (sign-off), +9.2 flat
+     - 0
+     - 0
+     - 61,069 um2, 35,282 cells
+     - release-2.rst

@@ -7,6 +7,9 @@ SHELL := /bin/bash
 
 NUM_THREADS ?= 4
 BUILD := build
+# The sign-off command, which also gives the extraction that views are written from
+SIGNOFF := signoff
+SIGNOFF_VERSION := $(shell $(SIGNOFF) --version 2>/dev/null)
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -76,14 +79,34 @@ $(call pnr_stage,$(1),6_final,final,$(if $($(1)_ROUTE_ECO),5_2_route_eco.odb,5_r
 # Timing ECO on the routed database, run when sign-off still finds violations
 $(call pnr_stage,$(1),7_eco,eco,6_final.odb)
 
-# Views for the level above, one session a corner
-$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/6_final.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/6_final.odb flow/common/views.tcl $(COMMON_TCL) flow/$(1)/setup.tcl $$($(1)_SDC) $(PNR_HOOKS) $$($(1)_INPUTS),$(PNR_VERSION))
+# Sign-off's extraction of the final layout, for each corner, from which the
+# views and the hand-off parasitics are written. The layout flow's extractor
+# and sign-off's differ by up to 130 ohm on a net of run E25's top, and a model
+# written from the flow's extraction put tok_ready's hold slack 11.8 ps above
+# sign-off's. The run's date line is left out, so that a run of the same
+# layout gives the same files.
+$(BUILD)/$(1)/extraction.key: $(BUILD)/$(1)/6_final.odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/6_final.def signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_INPUTS),$$(SIGNOFF_VERSION))
+
+$(BUILD)/$(1)/extraction/SS.spef: $(BUILD)/$(1)/extraction.key
+	@mkdir -p $(BUILD)/$(1)/logs
+	rm -rf $(BUILD)/$(1)/extraction
+	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $(NUM_THREADS) --out $(BUILD)/$(1)/extraction_run \
+	  > $(BUILD)/$(1)/logs/7_extraction.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/7_extraction.log; exit 1; }
+	@mkdir -p $(BUILD)/$(1)/extraction
+	for corner in FF TT SS; do \
+	  sed '/^\*DATE /d' $(BUILD)/$(1)/extraction_run/parasitics/$$$$corner.spef > $(BUILD)/$(1)/extraction/$$$$corner.spef || exit 1; \
+	done
+
+# Views for the level above, one session a corner, on sign-off's extraction
+$(BUILD)/$(1)/views.key: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/extraction/SS.spef FORCE
+	$$(call write_key,$(BUILD)/$(1)/6_final.odb $(foreach corner,SS TT FF,$(BUILD)/$(1)/extraction/$(corner).spef) flow/common/views.tcl $(COMMON_TCL) flow/$(1)/setup.tcl $$($(1)_SDC) $(PNR_HOOKS) $$($(1)_INPUTS),$(PNR_VERSION))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.key
 	@mkdir -p $(BUILD)/$(1)/views
 	for corner in SS TT FF; do \
-	  $$($(1)_ENV) VIEW_CORNER=$$$$corner $(PNR) flow/common/views.tcl 2>&1 | tee $(BUILD)/$(1)/logs/7_views_$$$$corner.log | grep '^flow:' || exit 1; \
+	  $$($(1)_ENV) VIEW_CORNER=$$$$corner VIEW_SPEF=$(BUILD)/$(1)/extraction/$$$$corner.spef $(PNR) flow/common/views.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/logs/7_views_$$$$corner.log | grep '^flow:' || exit 1; \
 	done
 
 # Stream out, merging the cells' GDS into the routed DEF
@@ -102,13 +125,14 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/gds.key
 # Hand-off netlists and the constraints of each mode, one session each
 $(1)_MODES := $$(patsubst constraints/$(1)_%.sdc,%,$$($(1)_SDC))
 
-$(BUILD)/$(1)/handoff.key: $(BUILD)/$(1)/6_final.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/common/handoff.tcl $(COMMON_TCL) flow/$(1)/setup.tcl $$($(1)_SDC) $(PNR_HOOKS) $$($(1)_INPUTS),$(PNR_VERSION))
+$(BUILD)/$(1)/handoff.key: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/extraction/SS.spef FORCE
+	$$(call write_key,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/extraction/SS.spef flow/common/handoff.tcl $(COMMON_TCL) flow/$(1)/setup.tcl $$($(1)_SDC) $(PNR_HOOKS) $$($(1)_INPUTS),$(PNR_VERSION))
 
 $(BUILD)/$(1)/handoff/$(1).v: $(BUILD)/$(1)/handoff.key
 	@mkdir -p $(BUILD)/$(1)/handoff $(BUILD)/$(1)/logs
 	for mode in netlist $$($(1)_MODES); do \
 	  $$($(1)_ENV) HANDOFF_MODE=$$$$mode HANDOFF_SDC=constraints/$(1)_$$$$mode.sdc HANDOFF_DIR=$(BUILD)/$(1)/handoff \
+	    HANDOFF_SPEF=$(BUILD)/$(1)/extraction/SS.spef \
 	    $(PNR) flow/common/handoff.tcl 2>&1 | tee $(BUILD)/$(1)/logs/8_handoff_$$$$mode.log | grep '^flow:' || exit 1; \
 	done
 
@@ -121,7 +145,7 @@ $(BUILD)/$(1)/handoff/$(1).gds: $(BUILD)/$(1)/6_final.gds flow/common/handoff_st
 $(BUILD)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/handoff/$(1).v $(BUILD)/$(1)/handoff/$(1).gds
 	rm -rf $(BUILD)/handoff/$(1) && mkdir -p $(BUILD)/handoff/$(1)
 	cp $(BUILD)/$(1)/handoff/* $(BUILD)/$(1)/views/* $(BUILD)/handoff/$(1)/
-	cp $(BUILD)/$(1)/6_final.spef $(BUILD)/handoff/$(1)/$(1).spef
+	cp $(BUILD)/$(1)/extraction/SS.spef $(BUILD)/handoff/$(1)/$(1).spef
 	@echo "handoff: $(1) in $(BUILD)/handoff/$(1)"
 
 $(1)-handoff: $(1)-final $(BUILD)/handoff/$(1)/$(1).lef
@@ -209,7 +233,6 @@ case-floorplan-channel: $(BUILD)/ssm_engine/3_place.odb
 
 # Continuous integration: function at both levels, the tile through
 # placement with equivalence, early sign-off of both levels, own checks
-SIGNOFF := signoff
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-tile ci-early ci-checks

@@ -16,9 +16,10 @@ if {$mode eq "netlist"} {
   puts "flow: wrote the netlists of $top"
 } else {
   # Read the mode's constraints as sign-off reads them, with the test inputs
-  # under case analysis and the drivers in place. The parasitics go in first,
-  # so that the port budgets take their reference pin from the routed tree.
-  read_spef [file join $block_dir 6_final.spef]
+  # under case analysis and the drivers in place. The parasitics, sign-off's
+  # extraction, go in first, so that the port budgets take their reference
+  # pin from the routed tree.
+  read_spef $::env(HANDOFF_SPEF)
   read_sdc_strict $::env(HANDOFF_SDC)
   write_sdc [file join $handoff_dir ${top}_$mode.sdc]
   puts "flow: wrote the $mode constraints of $top"

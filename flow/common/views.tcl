@@ -13,10 +13,11 @@ foreach file [concat [liberty_files $corner $flavours] [macro_liberty_files $mac
 read_db [file join $block_dir 6_final.odb]
 
 # The views take no driving cell on the clock port, which write_timing_model
-# would count into every arc
+# would count into every arc. The wires are sign-off's extraction of this
+# corner, so that the model times the ports as sign-off does.
 set ::env(SDC_NO_DRIVERS) 1
 read_constraints
-read_spef [file join $block_dir 6_final.spef]
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
 puts "flow: wrote the $corner view"

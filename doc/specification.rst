@@ -63,12 +63,12 @@ Every product truncates toward minus infinity, which is an arithmetic shift of t
 
 With H the lane's state before the chunk, the per-token states are H_i = floor(A_Pi H / 1024) + B_Pi for i = 0 to 3, each kept to 24 bits in two's complement. H_3 is the new state, which the carry unit keeps. Each state is multiplied by its coefficient, y_i = c_i H_i, exactly.
 
-The top level sums the eight lanes for each token. On pass 1 (states 0 to 7) the four sums of a chunk are stored. On pass 2 (states 8 to 15) they are added to the stored ones, which gives the 36-bit result R, whose value is R/16. R is rounded to BF16 to nearest, ties to even. The exponent is the position of the leading one of |R| less 4, plus 127, and the 7 bits below the leading one form the mantissa. A carry out of the rounded mantissa raises the exponent. R = 0 gives +0 (0x0000).
+The top level sums the eight lanes for each token. On pass 1 (states 0 to 7) the four sums of a chunk are stored. On pass 2 (states 8 to 15) they are added to the stored ones, which gives the 36-bit result R, whose value is R/16. R is rounded to BF16 to nearest, ties to even. The exponent is the position of the leading one of the magnitude of R less 4, plus 127, and the 7 bits below the leading one form the mantissa. A carry out of the rounded mantissa raises the exponent. R = 0 gives +0 (0x0000).
 
 Bounds
 ~~~~~~
 
-With every decay at 1020, P1 and Q have A = floor(1020 x 1020 / 1024) = 1016, and P3 has A = floor(1016 x 1016 / 1024) = 1008. A decay below 1020 gives a smaller A, so A_P3 is at most 1008. At full-scale inputs (u = -2048 on every token) B_P3 is -130,305, and the state settles at -8,339,520 with per-token states down to -8,339,776. At u = +2047 the extremes are +8,335,361 and +8,335,616. Both lie within the 24-bit range of ±8,388,608, so the state cannot overflow. The product is at most 128 x 8,339,776 in magnitude, under 2^30, the sum of eight lanes under 2^33 and the sum of 16 under 2^34, so the 32, 35 and 36-bit widths hold with a bit to spare. |R| is below 2^35, so no BF16 result overflows, and the smallest nonzero value 2^-4 is normal.
+With every decay at 1020, P1 and Q have A = floor(1020 x 1020 / 1024) = 1016, and P3 has A = floor(1016 x 1016 / 1024) = 1008. A decay below 1020 gives a smaller A, so A_P3 is at most 1008. At full-scale inputs (u = -2048 on every token) B_P3 is -130,305, and the state settles at -8,339,520 with per-token states down to -8,339,776. At u = +2047 the extremes are +8,335,361 and +8,335,616. Both lie within the 24-bit range of ±8,388,608, so the state cannot overflow. The product is at most 128 x 8,339,776 in magnitude, under 2^30, the sum of eight lanes under 2^33 and the sum of 16 under 2^34, so the 32, 35 and 36-bit widths hold with a bit to spare. The magnitude of R is below 2^35, so no BF16 result overflows, and the smallest nonzero value 2^-4 is normal.
 
 A decay above 1020 is outside the specification. The state then wraps in two's complement, and the model does the same.
 
@@ -432,4 +432,4 @@ The limits take the die area at the freeze as an upper bound for each level (2,6
      - 161.190 um, less a notch of 64.260 um from y = 96.930 um
      - 51,332 um2 (61,069 um2 bounding box)
 
-Both tile outlines give 58% at the core. The top's utilization target of 52% is a floor at placement, met by the fourth outline (53.4%) and missed by the freeze outline (35.4%).
+Both tile outlines give 58% at the core. The top's utilization target of 52% is a floor at placement, met by the fourth outline (53.4% in run E25, 52.7% in run E27, the layout of release 1.1) and missed by the freeze outline (35.4%).

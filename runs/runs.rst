@@ -490,6 +490,17 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2
      - engine-09.rst
+   * - E27
+     - ssm_engine
+     - 14025ab
+     - GDS, views, whole sign-off: SIGNOFF PASS; views and hand-off parasitics from sign-off's extraction, top rebuilt on the tile's new views; model check passes
+     - +42.5 (sign-off), +28.5 flat
+     - 0
+     - +11.1 (sign-off), +8.0 flat
+     - 0
+     - 0
+     - 61,069 um2, 32,286 cells
+     - engine-10.rst
    * - R2
      - ssm_tile
      - 98301a3
@@ -512,3 +523,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2, 35,282 cells
      - release-2.rst
+   * - R3
+     - ssm_tile
+     - 14025ab
+     - release 1.1: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS; layout byte for byte that of T10
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2, 9,799 cells
+     - release-3.rst
+   * - R3
+     - ssm_engine
+     - 14025ab
+     - release 1.1: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS, every own check passes; layout byte for byte that of E27
+     - +42.5 (sign-off), +28.5 flat
+     - 0
+     - +11.1 (sign-off), +8.0 flat
+     - 0
+     - 0
+     - 61,069 um2, 32,286 cells
+     - release-3.rst

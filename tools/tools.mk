@@ -16,3 +16,4 @@ SYNTH_SCRIPTS := tools/synth.tcl
 # Layout steps are OpenROAD scripts; the router's own settings come in as hooks
 PNR = $(PNR_TOOL) -threads $(NUM_THREADS) -no_splash -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
+PNR_ECO_HOOKS := tools/pnr_eco_hooks.tcl

@@ -58,7 +58,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 endef
 
 define block_rules
-$(1)_ENV := BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) FLOW_SDC=$$($(1)_FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) \
+$(1)_ENV := BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) FLOW_SDC=$$($(1)_FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) \
   ROUTED_STAGE=$(if $($(1)_ROUTE_ECO),5_2_route_eco,5_route)
 
 $(BUILD)/$(1)/1_synth.key: $$($(1)_DEPENDS) FORCE

@@ -19,11 +19,11 @@ ssm_engine_ROUTE_ECO := 1
 
 # Scripts that the engine's stage scripts source beside its setup
 ssm_engine_floorplan_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/pdn.tcl
-ssm_engine_place_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/scan_chains.tcl
-ssm_engine_clock_INPUTS := flow/ssm_engine/figures.tcl
+ssm_engine_place_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/scan_chains.tcl flow/ssm_engine/token_registers.tcl
+ssm_engine_clock_INPUTS := flow/ssm_engine/figures.tcl flow/ssm_engine/token_registers.tcl
 ssm_engine_global_route_INPUTS := flow/ssm_engine/figures.tcl
 ssm_engine_route_INPUTS := flow/ssm_engine/figures.tcl
-ssm_engine_route_eco_INPUTS := flow/ssm_engine/figures.tcl
+ssm_engine_route_eco_INPUTS := flow/ssm_engine/figures.tcl $(PNR_ECO_HOOKS)
 
 # Port groups of the hand-off timing check
 ssm_engine_PORT_GROUPS := token=tok_* result=res_* register=cfg_* scan=scan_*

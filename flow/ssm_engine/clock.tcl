@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] token_registers.tcl]
 source /opt/signoff/sdc.tcl
 open_stage 3_place
 set block [ord::get_db_block]
@@ -29,18 +30,7 @@ puts "clock: took [llength $srams] SRAM clock pins off the clock"
 # delay gave the SRAMs their lead with the token registers inside the port
 # register skew, and sign-off read 12.7 ps more lead than the flow (run E18).
 estimate_parasitics -placement
-set token_registers {}
-foreach pin [concat [get_fanout -from [get_ports {tok_valid tok_data*}] -endpoints_only -flat] \
-    [get_fanin -to [get_ports tok_ready] -startpoints_only -flat]] {
-  if {[string first / [get_full_name $pin]] < 0} {
-    continue
-  }
-  set cell [get_cells -of_objects $pin]
-  if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && ![string match $synchronizer_stages [get_full_name $cell]]} {
-    dict set token_registers [get_full_name $cell] 1
-  }
-}
-set token_registers [lmap name [dict keys $token_registers] { $block findInst $name }]
+set token_registers [lmap name [dict keys [token_port_registers]] { $block findInst $name }]
 foreach inst $token_registers {
   [$inst findITerm CLK] disconnect
 }
@@ -153,6 +143,44 @@ while {[token_lead] > $token_clock_lead_max && $token_delays < $token_clock_dela
 puts [format "clock: %d delay buffers at the token branch's root, its earliest register leads by %.1f ps" \
   $token_delays [token_lead]]
 
+# Return the SRAMs' lead over the token branch: the earliest token port
+# register's clock arrival less the latest SRAM's
+proc sram_token_lead {} {
+  set latest 0.0
+  foreach inst $::srams {
+    set latest [expr {max($latest, [clock_arrival [$inst findITerm $::sram_clock_pin]])}]
+  }
+  set earliest {}
+  foreach inst $::token_registers {
+    set arrival [clock_arrival [$inst findITerm CLK]]
+    if {$earliest eq {} || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  expr {$earliest - $latest}
+}
+
+# The token port's registers write the chunk SRAMs, which need 50 ps of hold
+# on every input. Delay the register tree at its root, and the token branch
+# after it, until the SRAMs lead the token branch by the least lead too.
+puts [format "clock: the SRAMs lead the token branch by %.1f ps" [sram_token_lead]]
+while {[sram_token_lead] < $sram_token_clock_lead && $delays < 4} {
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins clkbuf_0_clk/A] \
+    -buffer_name clock_delay -net_name clock_delayed
+  detailed_placement
+  estimate_parasitics -placement
+  incr delays
+  while {[token_lead] > $token_clock_lead_max && $token_delays < $token_clock_delays_max} {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins token_clock_root/A] \
+      -buffer_name token_delay -net_name token_delayed
+    detailed_placement
+    estimate_parasitics -placement
+    incr token_delays
+  }
+  puts [format "clock: %d delay buffers at the register tree's root and %d at the token branch's, the SRAMs lead the token branch by %.1f ps" \
+    $delays $token_delays [sram_token_lead]]
+}
+
 set register_arrival [mean_clock_arrival clk slow]
 foreach inst $srams {
   set pin [$inst findITerm $sram_clock_pin]
@@ -165,9 +193,10 @@ puts [format "clock: the earliest token port register leads the registers' mean 
   [token_lead] $token_clock_lead_max]
 
 # Stop when the delays could not give both leads
-if {[sram_lead] < $sram_clock_lead || [token_lead] > $token_clock_lead_max || [token_lead] < $token_clock_lead_min} {
-  error [format "check: the SRAMs lead by %.1f ps (at least %.1f) and the earliest token register by %.1f ps (from %.1f to %.1f)" \
-    [sram_lead] $sram_clock_lead [token_lead] $token_clock_lead_min $token_clock_lead_max]
+if {[sram_lead] < $sram_clock_lead || [token_lead] > $token_clock_lead_max || [token_lead] < $token_clock_lead_min
+    || [sram_token_lead] < $sram_token_clock_lead} {
+  error [format "check: the SRAMs lead by %.1f ps (at least %.1f), the earliest token register by %.1f ps (from %.1f to %.1f), and the SRAMs lead the token branch by %.1f ps (at least %.1f)" \
+    [sram_lead] $sram_clock_lead [token_lead] $token_clock_lead_min $token_clock_lead_max [sram_token_lead] $sram_token_clock_lead]
 }
 
 # Report the lead at the fast corner too, where the SRAMs' long wires keep
@@ -184,15 +213,18 @@ puts [format "clock: at the fast corner the SRAMs lead the registers' mean of %.
 # Read the constraints again, so that port budgets follow the tree
 read_constraints
 
-# Repair setup where it fails, then hold with a margin for flat timing with
-# the tiles. A setup repair with every path met still rebuffers and moves
-# cells along the paths. Here it carried about 350 cells from the spine into
-# the first pair channel, whose upper half then overflowed at global routing.
+# Repair setup where it fails. A setup repair with every path met still
+# rebuffers and moves cells along the paths. Here it carried about 350 cells
+# from the spine into the first pair channel, whose upper half then
+# overflowed at global routing. Hold is repaired once, on the routed
+# database: on E27's layout the placement's estimate of hold lay from 17 ps
+# below to 15 ps above sign-off's at an endpoint, and its repair here with a
+# 10 ps margin added 3,076 buffers where sign-off's timing needed a tenth of
+# that.
 estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
-  repair_timing -setup
+  repair_timing -setup -max_buffer_percent 0
 }
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -40,13 +40,18 @@ puts [format "global route: the token branch leads the registers' mean by %.1f p
 # Repair timing on the global routes, setup only where it fails and by
 # sizing and threshold swaps alone, which add and move no cell. Buffers and
 # moves from a setup repair here landed in the first pair channel's upper
-# end, and its incremental route overflowed (run E13).
+# end, and its incremental route overflowed (run E13). Hold waits for the
+# routed database: on E27's layout the global routes' estimate of hold lay
+# from 34 ps below to 26 ps above sign-off's at an endpoint, and its repair
+# here added 2,382 buffers, 387 of them at the tiles' outputs, where
+# sign-off's timing needed none. The setup repair also mends hold misses
+# that it finds unless its hold buffers are capped, and took 1,122 on these
+# estimates (run E30).
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -sequence {size vt_swap}
+  repair_timing -setup -sequence {size vt_swap} -max_buffer_percent 0
 }
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_global_route.repaired.rpt]
 check_placement

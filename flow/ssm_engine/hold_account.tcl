@@ -70,10 +70,10 @@ close $output
 set groups [lsort -unique [lmap key [dict keys $table] { lindex $key 0 }]]
 set groups [concat [lsort -dictionary [lsearch -all -inline -not -exact $groups total]] total]
 set columns [concat [dict values $steps] total]
-puts [format "account: %-48s %s" group [join [lmap column $columns { format %12s $column }] ""]]
+puts [format "account: %-48s %s" group [join [lmap column $columns { format " %12s" $column }] ""]]
 foreach group $groups {
   set cells [lmap column $columns {
-    format %12d [expr {[dict exists $table [list $group $column]] ? [dict get $table [list $group $column]] : 0}]
+    format " %12d" [expr {[dict exists $table [list $group $column]] ? [dict get $table [list $group $column]] : 0}]
   }]
   puts [format "account: %-48s %s" $group [join $cells ""]]
 }

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+source [file join [file dirname [info script]] token_registers.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 open_stage 2_floorplan
 set block [ord::get_db_block]

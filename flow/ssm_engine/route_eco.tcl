@@ -2,29 +2,39 @@
 
 source [file join [file dirname [info script]] .. common flow.tcl]
 source [file join [file dirname [info script]] figures.tcl]
+if {[info exists ::env(PNR_ECO_HOOKS)] && $::env(PNR_ECO_HOOKS) ne ""} {
+  source $::env(PNR_ECO_HOOKS)
+}
 set clock_tree_built 1
 open_stage 5_route
 read_spef [file join $block_dir 5_route.spef]
+read_constraints
 report_stage 5_2_route_eco_before
 
-# Repair slew, and hold where it came too near, on the extracted wires, in
-# rounds that each route the changed nets and extract again. Nets that the
-# global router led round the crowded spine came out up to 2.2 times their
-# placement length, past what the repairs on the estimates and the global
-# routes had buffered for (run E18: 170 pins over the limit at sign-off).
-# The routed wires also left 1.1 ps of hold at sign-off on a scan path in the
-# lane sums (run E20), against the 10 ps that the earlier steps keep for flat
-# timing with the tiles.
-set eco_rounds 8
-set hold_floor 5
+# Repair slew and hold on the extracted wires, in rounds that each route the
+# changed nets and extract again. Nets that the global router led round the
+# crowded spine came out up to 2.2 times their placement length, past what
+# the repairs on the estimates and the global routes had buffered for (run
+# E18: 170 pins over the limit at sign-off). Hold is repaired here alone:
+# this extraction read hold within 4.9 ps of sign-off's at every endpoint of
+# E27's layout without its hold buffers, where the placement's estimate was
+# up to 17 ps off and the global routes' up to 34 ps.
+# Twelve rounds: the eighth of run E39 still left one pin over the limit.
+set eco_rounds 12
+set slew_split_buffer BUFx4_ASAP7_75t_R
 
-# Extract the wires and read them back
+# Extract the wires and read them back, then the constraints, so that the
+# port budgets count from the register nearest the mean on the extracted
+# tree. Read before the extraction, they counted from a register 14 ps after
+# the mean at the fast corner, and the token inputs' hold read 13 ps better
+# than sign-off's (run E28).
 proc extract_routes {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
   set spef [file join $::block_dir 5_2_route_eco.spef]
   write_spef $spef
   read_spef $spef
+  read_constraints
 }
 
 # Upsize the buffer or inverter that drives each net still over the slew
@@ -66,6 +76,10 @@ proc upsize_slew_drivers {} {
     if {$from < 0} {
       continue
     }
+    if {$from == [llength $family] - 1} {
+      lappend ::largest_driven $name
+      continue
+    }
     foreach bigger [lrange $family [expr {$from + 1}] end] {
       replace_cell $cell ${bigger}_$flavour
       set worst 0.0
@@ -79,6 +93,66 @@ proc upsize_slew_drivers {} {
     incr upsized
   }
   puts "eco: upsized $upsized drivers of [dict size $nets] nets over the slew limit"
+}
+
+# Buffer halfway along the routed wire of each net over the slew limit whose
+# driver is already the largest of its kind. The first macro column leaves
+# such a net no M6 track across it: in run E39 one net, from a BUFx24 to a
+# buffer 47 um west across the column, ran 233 um round the column's lower
+# end, and it was the one pin over the limit that eight rounds left (0.350 ns
+# against 0.32 at sign-off's slow corner). A buffer at the midpoint of its
+# pins, over the column, was legalised 22.5 um away, and the next round's
+# repair buffered the net again on its placement length (run E40). The new
+# buffer therefore goes to the point of the wire farthest from both the
+# driver and the farthest load, which lies halfway along a detour too.
+set largest_driven {}
+proc split_largest_driven {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach name $::largest_driven {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getLocation]
+      }
+    }
+    if {$driver eq "" || $wire eq "NULL"} {
+      continue
+    }
+    set far {}
+    set reach -1
+    foreach iterm [$net getITerms] {
+      set place [[$iterm getInst] getLocation]
+      set distance [expr {abs([lindex $place 0] - [lindex $driver 0]) + abs([lindex $place 1] - [lindex $driver 1])}]
+      if {![$iterm isOutputSignal] && $distance > $reach} {
+        set reach $distance
+        set far $place
+      }
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    set best -1
+    while {[$shapes next $shape]} {
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      set score [expr {min(abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]),
+                           abs($x - [lindex $far 0]) + abs($y - [lindex $far 1]))}]
+      if {$score > $best} {
+        set best $score
+        set point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+    set length [ord::dbu_to_microns [$wire getLength]]
+    insert_buffer -buffer_cell $::slew_split_buffer -net [get_nets $name] -location $point \
+      -buffer_name split_slew -net_name split_slew
+    puts [format "eco: net %s, %.1f um of wire, buffered at (%.1f, %.1f) um" $name $length {*}$point]
+    incr split
+  }
+  set ::largest_driven {}
+  puts "eco: buffered $split nets halfway whose drivers were already the largest"
 }
 
 # Upsize the buffer that drives each output port across a long wire. The
@@ -111,6 +185,37 @@ proc upsize_output_buffers {} {
   puts "eco: upsized $upsized output buffers"
 }
 
+# Make the port buffer of each token data input that comes within the hold
+# margin the smallest delay cell that clears it. These inputs' least delay is 0 from the registers'
+# mean while the token branch leads it by only 10 to 22 ps at the fast
+# corner, and sign-off read 565 of the 960 within the margin without hold
+# buffers (run E28). HB4xp67 gives about 40 ps more than the buffer,
+# where the hold repair took three or four buffers an input (run E32), and
+# these inputs keep 480 ps of setup slack at the slow corner (E27).
+proc delay_token_port_buffers {} {
+  set changed 0
+  foreach port [get_ports tok_data*] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] ne $::input_port_buffer} {
+        continue
+      }
+      set output [get_pins -of_objects $cell -filter "direction==output"]
+      if {[get_property $output slack_min] >= $::hold_margin} {
+        continue
+      }
+      foreach delay_cell $::hold_cells {
+        replace_cell $cell $delay_cell
+        if {[get_property $output slack_min] >= $::hold_margin} {
+          break
+        }
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed token data port buffers made delay cells"
+}
+
 # Run one round of edits on the routed database, then route the changed
 # nets, fill the rows again and extract
 proc edit_round {round edits} {
@@ -125,7 +230,24 @@ proc edit_round {round edits} {
   remove_fillers
   global_route -start_incremental
   eval $edits
+
+  # Hold every cell that the edits left as it was, so that only new and
+  # resized cells move to legal sites. Free, the legaliser moved their
+  # neighbours aside too: the first round of run E38 added 225 cells and
+  # resized about 820, and routed 2,862 nets again.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   # Remove the wires of every net on a new, moved or resized cell, whose
@@ -156,9 +278,39 @@ proc edit_round {round edits} {
   puts "eco: round $round, $added cells added, [dict size $touched] nets to route again"
   global_route -end_incremental
 
-  detailed_route -output_drc [file join $::report_dir 5_2_route_eco.drc.rpt] \
+  set markers [file join $::report_dir 5_2_route_eco.drc.rpt]
+  detailed_route -output_drc $markers \
     -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
     -verbose 1
+
+  # Where markers remain, route every signal net again from its guides, as
+  # the routing stage did on the whole layout without a fault. Rounds of E29
+  # to E38 that routed only the changed nets ended with 13 to 161 faults,
+  # which the extraction refuses: the new wires found no tracks between the
+  # wires kept in place, on M6 over the first macro column in E38, and a
+  # second pass from those wires did not clear them (E37, E38).
+  if {[file size $markers] > 0} {
+    set nets 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
+    }
+    puts "eco: round $round left faults, routing all $nets signal nets again"
+    detailed_route -output_drc $markers \
+      -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
+      -verbose 1
+    if {[file size $markers] > 0} {
+      detailed_route -output_drc $markers \
+        -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
+        -verbose 1
+    }
+  }
   filler_placement $::fill_cells
   check_placement
   extract_routes
@@ -173,14 +325,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set slew_faults [sta::max_slew_violation_count]
   set hold [worst_slack -min]
   puts [format "eco: round %d, %d pins over the slew limit and hold %.1f ps on the extracted wires" $round $slew_faults $hold]
-  if {$slew_faults == 0 && $hold >= $hold_floor} {
+  if {$slew_faults == 0 && $hold >= $::hold_floor} {
     break
   }
   edit_round $round {
     upsize_slew_drivers
+    split_largest_driven
     repair_design -slew_margin $::route_slew_margin
-    if {[worst_slack -min] < $::hold_margin} {
-      repair_timing -hold -hold_margin $::hold_margin
+    if {[worst_slack -min] < $::hold_floor} {
+      unset_dont_use $::hold_cells
+      delay_token_port_buffers
+      repair_timing -hold -hold_margin $::hold_margin {*}[tool_options routed_hold_repair]
+      set_dont_use $::hold_cells
     }
   }
 }

@@ -170,18 +170,39 @@ proc stitch_engine_chains {chains cfg_chain tile_chains tile_chain_length} {
     lappend bounds [expr {min($count, int(round($sum)))}]
   }
 
-  # Compute chains
+  # Compute chains. In each strip the register tree's flops come first, up
+  # the west half and down the east half, then the token port's registers in
+  # the same way. The token registers' clock branch leads the register tree,
+  # so that a link from a token register into a tree flop needs hold delay
+  # for the whole lead, while a link the other way gains it: stitched by
+  # location alone, 93 links ran from token registers into tree flops and
+  # missed sign-off's hold by up to 39 ps without repair (run E27).
+  set token {}
+  foreach name [dict keys [token_port_registers]] {
+    dict set token [[$block findInst $name] getName] 1
+  }
   set by_x [lsort -integer -index 1 $compute]
+  set crossings 0
   for {set chain 0} {$chain < $compute_chains} {incr chain} {
     set first [lindex $bounds $chain]
     set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
     set strip [lrange $by_x $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set order {}
+    foreach on_branch {0 1} {
+      set part [lmap flop $strip {
+        expr {[dict exists $token [[lindex $flop 0] getName]] == $on_branch ? $flop : [continue]}
+      }]
+      set half [expr {[llength $part] / 2}]
+      set up [lsort -integer -increasing -index 2 [lrange $part 0 [expr {$half - 1}]]]
+      set down [lsort -integer -decreasing -index 2 [lrange $part $half end]]
+      lappend order {*}$up {*}$down
+      if {$on_branch && [llength $part] && [llength $order] > [llength $part]} {
+        incr crossings
+      }
+    }
     set port [lindex $ports $chain]
 
-    set net [link_flops $tile_end($chain) [end_off_synchronizer [concat $up $down]]]
+    set net [link_flops $tile_end($chain) [end_off_synchronizer $order]]
     scan_drive_output "scan_out\[$port\]" $net
     dict set lengths $port [llength $strip]
   }
@@ -197,5 +218,6 @@ proc stitch_engine_chains {chains cfg_chain tile_chains tile_chain_length} {
   }
 
   set summary [lmap port [lsort -integer [dict keys $lengths]] { dict get $lengths $port }]
+  puts "scan: $crossings chains pass from the register tree to the token port's registers, each once"
   puts "scan: stitched [expr {$count + [llength $configuration]}] flops into $chains chains, [llength $configuration] of cfg_clk on port $cfg_chain; the top's own flops by port: [join $summary {, }]"
 }

@@ -120,7 +120,31 @@ set input_port_buffer BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 60
-set hold_margin 10
+
+# Hold is repaired once, on the routed database, against the flow's own
+# extraction, with a margin from what was measured on E27's layout without
+# its hold buffers: that extraction read an endpoint's hold at most 4.9 ps
+# above sign-off's (5 ps), and flat timing with the tiles read the worst hold
+# 3.1 ps below sign-off's (3 ps). The rounds stop once the worst hold is
+# within 1 ps of the margin.
+set hold_margin 8
+set hold_floor 7
+
+# The kit's delay cells, free to the routed hold repair alone. The cell bars
+# take them out with every other cell under unit drive. At the fast corner
+# HB4xp67 gives about 34 ps for the area of a BUFx4 (18 ps), and HB2xp67
+# 18 ps for that of a BUFx2 (13 ps), with a quarter of their input load.
+# Left to the other repairs, which buffer for slew and setup, their weak
+# drive would serve worse than a buffer.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The SRAMs' least lead over the token branch's earliest register at the
+# slow corner, on the placement's estimate. At the fast corner the leads are
+# about half, and sign-off read the chunk SRAMs' write data from the token
+# branch within 8 ps of their 50 ps hold need at 1,083 endpoints of E27,
+# where the SRAMs led the token branch by 7.9 ps at this step. Twenty more
+# keep those paths about 10 ps clear at the fast corner.
+set sram_token_clock_lead 25
 
 # SRAM clocks: a branch of their own from the clock's root, built after the
 # register tree, with a strong root buffer for its long wires, and the least

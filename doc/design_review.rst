@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Rows Q1 to Q6 come from a sixth reading, of the specification alone with the clock tree and scan sections as changed for the hold recovery (record engine-11). That change is kept as a patch and is not in this flow, so rows Q1, Q2, Q5 and Q6 apply to the patch. Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
+The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Rows Q1 to Q6 come from a sixth reading, of the specification alone with the clock tree and scan sections as changed for the hold recovery (record engine-11). That change is in the flow since release 1.2 (record engine-12). Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +210,8 @@ The plan was reviewed by reading before any design work, against the requirement
    * - Q1
      - The routed hold repair's 8 ps margin is the sum of the flow's largest optimism at an endpoint (about 5 ps) and the gap between flat and sign-off worst hold (3.1 ps). An edge register that lags its tile's insertion delay by half the tile's spread (about 4.5 ps at the fast corner) could then read about -1.4 ps in flat timing.
      - medium
-     - Flat hold is to be run at every corner after the routed repair, and the tile edge given a larger margin should it miss.
-     - not covered: no layout of the patch reached flat timing (record engine-11)
+     - Flat hold is run at every corner after the routed repair, and the tile edge is to be given a larger margin should it miss.
+     - flat timing of E41: hold +5.7 ps at FF in both modes, tile hold +10.2 ps (record engine-12)
    * - Q2
      - The changed clock step bounds the SRAMs' lead against the registers' mean and the token branch, but not against the tiles, which drive the carry and partial macros' write inputs.
      - medium
@@ -231,11 +231,11 @@ The plan was reviewed by reading before any design work, against the requirement
      - With the token registers last in each chain, a chain that holds them ends on the token branch, whose lead makes its scan output change early, and the text gave the scan outputs no least delay.
      - low
      - The scan section gives the least delay of 0 from the mean in function mode, which sign-off times.
-     - sign-off hold (scan output group in the hold need tables: 58.8 ps in E27 and 58.3 ps in E28 at the fast corner)
+     - sign-off hold (scan output group in the hold need tables: 58.8 ps in E27 and 58.3 ps in E28 at the fast corner; E41's whole sign-off passes hold with no hold buffer on a scan output)
    * - Q6
      - The delay buffers' count and place were not recorded, so the headroom under the four-buffer cap of the changed step could not be checked.
      - low
-     - The clock step logs each delay buffer and the leads after it. With the patch, three stood at the register tree's root and one or two at the token branch's (E28 to E35), beside the tree's root.
-     - clock step logs of E28 to E35 (record engine-11)
+     - The clock step logs each delay buffer and the leads after it. Three stood at the register tree's root and one or two at the token branch's (E28 to E35, E41), beside the tree's root, under the cap of four.
+     - clock step logs of E28 to E35 (record engine-11) and E41 (record engine-12)
 
 The same reading raised points that are not faults. The tile origins (39.072, 78.000, 116.880 and 155.808 um) lie exactly on the M5 grid, which the rounded figures in the region table hide. The spine of 18.63 um follows from the notch's lower edge, which the macro stack sets, and the die height, so the notch's height is an outcome and not an input. The discretization block's size is not given in the requirements, so the specification cannot show that the smaller notch (151.524 x 64.260 um against 158.436 x 64.530 um) still holds it, and an integrator must check it. The crosstalk of the top's M6 wires over the tile is row C7. The pipeline's two spine stages and the FIFO depth belong to the frozen RTL and were not changed by the outline.

@@ -238,22 +238,27 @@ The token port's registers (the 1,009 flip-flops that ``tok_valid`` and ``tok_da
 
 The registers' mean is the mean clock arrival over every register of the clock, as sign-off takes it, with the late arrival less its 5% derate. The port budgets count from it, so each token input's least delay of 0 and each token output's budget refer to that mean and not to the token branch's own. That mean counts the token branch's registers too, so the register tree's own mean lies a few picoseconds after it. Flat timing's port clock bound compares registers within each group and does not use it. Only the earliest token register is bounded. The branch spreads by a few picoseconds, so its latest register may lead the mean by less than 20 ps, and the hold repair buffers any token input that then misses hold.
 
-The token branch's registers also drive the chunk macros' write data, addresses and enables, while the SRAMs lead the mean by 40 ps or more. The SRAMs may therefore capture before or after those registers launch, by up to about 20 ps either way on this outline. The hold repair buffers the write inputs that miss the SRAMs' 50 ps hold need, and their setup paths keep more than 100 ps of slack at the slow corner (run E22).
+The token branch's registers also drive the chunk macros' write data, addresses and enables, and the SRAMs need 50 ps of hold on each of them, so the SRAMs must lead the token branch as well as the registers' mean. After the token branch is delayed, the clock step delays the register tree by one more buffer, and the token branch after it, until the latest SRAM leads the earliest token register by at least 25 ps at the slow corner on the placement's wires, and it stops with an error where four buffers at the register tree's root do not give that. At the fast corner the leads are about half. In release 1.1 nothing bounded this lead: it was 7.9 ps at the clock step of E27, and without hold buffers sign-off read 1,107 write inputs within 8 ps of the SRAMs' hold need at the fast corner (30 of them under it). With the bound (37.7 ps in run E28) the worst of them read 13.2 ps. In release 1.2 (run E41) the clock step took three buffers at the register tree's root and two at the token branch's, and the SRAMs led the token branch by 37.1 ps. The extra delay at the register tree's root costs the SRAM input paths as much setup, which kept more than 100 ps at the slow corner in E27.
 
-Hold is repaired three times, each with a 10 ps margin: at the clock step on the placement's wires, on the global routes, and on the routed database. Release 1.1's top (E27) holds 5,859 hold buffers, 3,076 from the clock step, 2,382 from the global routes and 401 from the routed repair. With every one of them taken out of its final layout, sign-off finds 333 endpoints that miss hold at the fast corner, by up to 24.7 ps, and 85 at the slow corner, by up to 39.1 ps (record engine-11). The need has three causes:
+Hold is repaired once, on the routed database, against the layout flow's own extraction, with a margin of 8 ps: that extraction's largest optimism against sign-off's at an endpoint (5.0 ps on E27's layout without its hold buffers) and the 3.1 ps by which flat timing with the tiles read the worst hold below sign-off's in E27. The rounds stop once the worst hold is within 1 ps of the margin. Earlier estimates are not repaired against, because at an endpoint the placement's estimate lay from 17 ps below to 15 ps above sign-off's and the global routes' from 34 ps below to 25 ps above. The repair pads only the endpoints that miss the margin: left to pad those that met it narrowly as well, one round added 1,097 buffers where 24 endpoints lay under the margin (record engine-11). The port budgets count from the register nearest the mean when the constraints are read, so the routed repair reads them again after each extraction. Read before it, they counted from a register 14 ps after the mean at the fast corner, and the token inputs' hold read 13 ps better than sign-off's (run E28). The setup repair on the global routes may still add hold buffers where its own changes create hold misses; capped at none, it added 100 in E41.
 
-* The estimates that the first two repairs use are far from sign-off's. At an endpoint, the placement's estimate lay from 17 ps below to 15 ps above sign-off's and the global routes' from 34 ps below to 25 ps above, while the flow's own extraction of the routed wires lay within 5.0 ps above and 2.4 ps below it. On the global routes alone the repair saw 1,807 write inputs of the chunk SRAMs miss hold, against 30 in sign-off, and 8 tile outputs, against none.
-* Nothing bounds the SRAMs' lead over the token branch. At the clock step of E27 the latest SRAM led the earliest token register by 7.9 ps at the slow corner, and sign-off read 1,107 of the SRAMs' write inputs within 8 ps of their hold need at the fast corner.
-* The scan chains are stitched by location across both branches. In 93 links a token register drives a register-tree flip-flop, which the token branch's lead puts up to 39 ps under its hold need. A link the other way gains that lead.
+The token branch leads the mean by only 10 to 22 ps at the fast corner, and 433 of the 960 token data inputs came within 8 ps of their hold need in E27. The routed repair therefore first makes the port buffer of each token data input within the margin the smallest of the kit's delay cells (HB1xp67 to HB4xp67) that clears it, which adds up to about 40 ps and no cell. These inputs keep about 480 ps of setup slack at the slow corner. In E41, 510 of the 960 port buffers became delay cells (293 HB1xp67, 165 HB2xp67 and 52 HB3xp67). The delay cells are otherwise barred, with the other cells under unit drive, and only the routed hold repair may use them: at the fast corner HB4xp67 gives about 34 ps for the area of a BUFx4 (18 ps), but its weak drive would serve the repairs for slew and setup worse than a buffer.
 
-A fourth effect concerns the token inputs themselves. The token branch leads the mean by only 10 to 22 ps at the fast corner, so 433 of the 960 token data inputs come within 8 ps of their hold need in E27, and 203 of them, in lanes 0, 1, 4, 5 and 7, miss it by up to 14 ps. The port budgets also count from the register nearest the mean when the constraints are read, and on the routed database that register must be picked on the extracted wires. Picked before the extraction, it lay 14 ps after the mean at the fast corner in run E28, and the flow read those inputs' hold 13 ps better than sign-off did. The hold repair, as the flow runs it, also pads endpoints that meet its margin narrowly: on the routed database, after the other changes, one round added 1,097 buffers where 24 endpoints lay under the margin (record engine-11). Whether E27's earlier repairs padded as much was not measured. The changes tried against these causes, and why none is in this flow yet, are in that record.
+Release 1.1 repaired hold at the clock step, on the global routes and on the routed database, each with a 10 ps margin, and E27 holds 5,859 hold buffers, 3,076 from the clock step, 2,382 from the global routes and 401 from the routed repair. With every one of them taken out of its final layout, sign-off finds 333 endpoints that miss hold at the fast corner, by up to 24.7 ps, and 85 at the slow corner, by up to 39.1 ps (record engine-11). The rules above follow from four causes that the account of E27 showed:
+
+* The estimates that the first two repairs used are far from sign-off's, as given above. On the global routes alone the repair saw 1,807 write inputs of the chunk SRAMs miss hold, against 30 in sign-off, and 8 tile outputs, against none.
+* Nothing bounded the SRAMs' lead over the token branch.
+* The scan chains were stitched by location across both branches. In 93 links a token register drove a register-tree flip-flop, which the token branch's lead put up to 39 ps under its hold need. A link the other way gains that lead, so each chain now takes the register tree's flip-flops of its strip first and the token registers after them (Scan).
+* The token branch's small lead left the token inputs near their hold need, and the repair padded endpoints that met its margin.
+
+Release 1.2's top (E41) holds 135 hold buffers, 100 from the setup repair on the global routes and 35 from the routed repair, and sign-off reads its hold at +7.1 ps (record engine-12).
 
 Three bounds apply to the port registers' clock, and each is checked on its own. Sign-off holds every port register within 5% of the period (62.5 ps) of the registers' mean at each corner. The clock step's window of 20 to 42 ps on the placement lies under it, with room for the 11 to 13 ps by which sign-off's extracted tree has read the token lead above the flow's estimate (runs E18 and E22). The project's own bound, in flat timing, is 50 ps of skew among the registers of each port group and across the tile edge (Targets). A layout can meet one of these and miss another, so all three must pass.
 
 Scan
 ~~~~
 
-Scan is full. Every flip-flop except the reset synchronizers' is on a chain. Plain flip-flops are swapped for scan flip-flops after the floorplan, and chains are stitched by location after global placement. No chain ends on a synchronizer's first stage. The scan outputs' least delay is 0 from the registers' mean in function mode, as for the other output ports. Each tile has eight chains, and the top joins them with its own flip-flops into 32 chains at the top-level ports, each of at most about 1,000 flip-flops.
+Scan is full. Every flip-flop except the reset synchronizers' is on a chain. Plain flip-flops are swapped for scan flip-flops after the floorplan, and chains are stitched by location after global placement. In each chain's strip the register tree's flip-flops come first, up the west half and down the east half, then the token port's registers in the same way, so that the only link between the branches runs from the register tree into the token branch, whose clock leads it (Clock tree). No chain ends on a synchronizer's first stage. The scan outputs' least delay is 0 from the registers' mean in function mode, as for the other output ports. Each tile has eight chains, and the top joins them with its own flip-flops into 32 chains at the top-level ports, each of at most about 1,000 flip-flops.
 
 The tiles are hardened, so their scan pins must be wired the same way in the RTL and in the layout. The top's RTL therefore joins them: port ``scan_in[p]`` drives chain ``k`` of the lower tile in column ``c`` (lane ``2c+1``), whose output drives chain ``k`` of the upper tile (lane ``2c``), where ``8c + k`` is ``p`` below port 16 and ``p - 1`` above it. Port 16 carries the ``cfg_clk`` flip-flops alone, so that no chain changes clock, and the pair left over (column 3, chain 7) follows the pair of column 3, chain 6 on port 31. Layout continues each chain from its upper tile through the top's own flip-flops to ``scan_out[p]``. The top's scan outputs are tied low in the RTL and listed as inserted.
 

@@ -622,6 +622,39 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 128 router faults
      - not finished
      - engine-11.rst
+   * - E39
+     - ssm_engine
+     - not kept
+     - E37 with unchanged cells held in place in each ECO round and the whole layout routed again where a round leaves faults: routed clean, 135 hold buffers; sign-off slack passes, electrical fails on one pin over the slew limit (0.350 ns against 0.32) on a net led 233 um round the first macro column
+     - +122.9 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 61,069 um2, 26,596 cells
+     - engine-12.rst
+   * - E40
+     - ssm_engine
+     - not kept
+     - E39 with ten rounds and a buffer at the pins' midpoint on a net whose largest driver misses the slew limit: the buffer was legalised 22.5 um away and the net buffered again, one pin over the limit; not signed off
+     - +119.4 (routed, flow)
+     - 0
+     - +7.1 (routed, flow)
+     - 0
+     - 0
+     - 61,069 um2, 26,599 cells
+     - engine-12.rst
+   * - E41
+     - ssm_engine
+     - 298caba
+     - E40 with twelve rounds and the buffer at the routed wire's point farthest from both ends: routed clean in ten rounds, no slew pin; whole sign-off passes but ``record`` (figures still E27's), flat timing and every own check pass; 135 hold buffers
+     - +122.9 (sign-off), +28.5 flat
+     - 0
+     - +7.1 (sign-off), +5.7 flat
+     - 0
+     - 0
+     - 61,069 um2, 26,597 cells
+     - engine-12.rst
    * - R2
      - ssm_tile
      - 98301a3

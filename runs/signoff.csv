@@ -2,19 +2,19 @@ name,figure,value
 ssm_engine,bench_steady_end_ns,2181.9
 ssm_engine,bench_steady_start_ns,421.9
 ssm_engine,bench_updates_per_cycle,32
-ssm_engine,cell_area_um2,4892.32
+ssm_engine,cell_area_um2,4410.84
 ssm_engine,core_area_um2,54273.8
 ssm_engine,die_area_um2,61069.1
 ssm_engine,excepted_endpoints,2336
 ssm_engine,exceptions,16
-ssm_engine,hold_slack_ns,0.011096
+ssm_engine,hold_slack_ns,0.00707
 ssm_engine,max_delays_ns,1.25
 ssm_engine,period_ns,1.25
-ssm_engine,power_mw,108.281
-ssm_engine,setup_slack_ns,0.042487
+ssm_engine,power_mw,106.462
+ssm_engine,setup_slack_ns,0.122902
 ssm_engine,synth_cells,20790
 ssm_engine,timed_endpoints,42008
-ssm_engine,wire_length_um,678894
+ssm_engine,wire_length_um,657236
 ssm_tile,bench_steady_end_ns,2181.9
 ssm_tile,bench_steady_start_ns,421.9
 ssm_tile,bench_updates_per_cycle,32

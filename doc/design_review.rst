@@ -136,12 +136,12 @@ The plan was reviewed by reading before any design work, against the requirement
      - The drop figures given for the new tile were those of the release 1.0 tile (T5, T7), and the reason kept for the 1.35 um M6 pitch referred to that tile, so neither level's drop share was shown for the new outline.
      - medium
      - The new tile's drop is measured at its own sign-off (VDD 0.077%, VSS 0.068%, run T9) and the top's in its whole run. The pitch stays, because the top routed over it and the tile's drop does not ask for a wider one.
-     - run T9 (``ir``, pass); the top's drop on that outline, 1.60% on VDD and 1.80% on VSS in run E25 and release run R2, and 1.57% and 1.62% in run E27 and release run R3 (``ir``, pass)
+     - run T9 (``ir``, pass); the top's drop on that outline, 1.60% on VDD and 1.80% on VSS in run E25 and release run R2, 1.57% and 1.62% in run E27 and release run R3, and 1.43% and 1.46% in run E41 and release run R4 (``ir``, pass)
    * - O2
      - Three bounds on the port registers' clock (50 ps, 55 ps and 62.5 ps) read as one rule, so that a token lead of 50.9 ps seemed to pass one and fail another.
      - medium
      - In the fourth outline's text, the specification names each bound with its figure: sign-off's 5% of the period against the registers' mean, the flow's token lead bound (58 ps in the fourth outline's scripts, under it), and the project's 50 ps of skew within each port group and across the tile edge.
-     - sign-off ``clocks`` on run E18, which failed at 68.0 ps (record engine-08), and on E25 and release run R2 with the token branch of its own, which pass at 40.5 ps (record engine-09), and on E27 and release run R3 at 47.1 ps (record engine-10)
+     - sign-off ``clocks`` on run E18, which failed at 68.0 ps (record engine-08), and on E25 and release run R2 with the token branch of its own, which pass at 40.5 ps (record engine-09), and on E27 and release run R3 at 47.1 ps (record engine-10), and on E41 and release run R4 at 43.0 ps (record engine-12)
    * - O3
      - The freeze section's outline table was that of release 1.0, and the notch of 64.26 um is 39.9% of the die's height, not 40%.
      - medium

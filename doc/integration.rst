@@ -61,15 +61,15 @@ Checks
    * - ``LEVEL-view-timing``
      - each corner's model in a scratch design with sign-off's port constraints and on-chip variation derate, against sign-off's worst port slacks of each group: the model's slack may lie at most 10 ps above sign-off's and 25 ps below it
      - pass, within 10 ps above and 25 ps below
-     - pass, within 12.1 ps below and 3.4 ps above
+     - pass, within 11.8 ps below and 4.6 ps above
      - fast model as slow: fails
    * - ``LEVEL-view-equiv``
      - the hand-off netlist against the RTL with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs removed, the engine with the tiles and SRAMs compared at their pins
      - pass, 2.9 s
-     - pass, 12.9 s
+     - pass, 10.6 s
      - one AND made an OR: fails
 
-The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs looked up to 14 ps (tile) and 35 ps (engine) optimistic on the views of run E25, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of run E27, the layout of release 1.1. A model's slack lies up to 12.1 ps below sign-off's (the register port's input setup; clock-to-output up to 10.2 ps), which only costs you margin, and its output hold slack lies at most 3.4 ps above sign-off's (``tok_ready`` at TT). The views of release 1.1's first layout, run E25, were written from the layout flow's own extraction, and their model of ``tok_ready`` gave a hold slack 11.8 ps above sign-off's at SS; written from sign-off's extraction, the same layout's models lie within 3.8 ps above sign-off's (record engine-10).
+The timing check counts every port delay from the reference pin's late clock arrival in max paths and its early arrival in min paths, as sign-off's timer does. It applies sign-off's derate of every cell and net (0.95 early, 1.05 late) to the model's arcs too, as your own timing will: the models carry no derate of their own. Timed without that derate, the models' clock-to-output arcs looked up to 14 ps (tile) and 35 ps (engine) optimistic on the views of run E25, so derate the engine's cell as you derate every other cell. With it, the figures below are the worst of each group at SS, from the views of run E41, the layout of release 1.2. A model's slack lies up to 11.8 ps below sign-off's (``tok_ready``'s clock-to-output at SS), which only costs you margin, and its output hold slack lies at most 4.6 ps above sign-off's (the scan outputs at TT). The views of release 1.1's first layout, run E25, were written from the layout flow's own extraction, and their model of ``tok_ready`` gave a hold slack 11.8 ps above sign-off's at SS; written from sign-off's extraction, the same layout's models lie within 3.8 ps above sign-off's (record engine-10).
 
 .. list-table::
    :header-rows: 1
@@ -78,29 +78,29 @@ The timing check counts every port delay from the reference pin's late clock arr
      - Sign-off slack (ps)
      - Model slack (ps)
    * - token inputs, setup
-     - 120.3
-     - 122.4
+     - 201.7
+     - 205.5
    * - token inputs, hold
-     - 53.6
-     - 49.9
+     - 33.2
+     - 27.4
    * - ``tok_ready``, clock to output
-     - 169.7
-     - 159.5
+     - 316.4
+     - 304.5
    * - ``tok_ready``, hold
-     - 202.3
-     - 204.8
+     - 121.7
+     - 125.9
    * - result outputs, clock to output
-     - 184.2
-     - 179.8
+     - 234.2
+     - 228.2
    * - result outputs, hold
-     - 149.5
-     - 151.9
+     - 140.3
+     - 144.6
    * - register port outputs, hold
-     - 148.9
-     - 149.9
+     - 145.4
+     - 146.5
    * - scan outputs, clock to output
-     - 174.7
-     - 170.3
+     - 217.3
+     - 211.2
 
 Not checked
 -----------
@@ -141,7 +141,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-The clock reaches the engine's registers at a mean of 266 ps at SS, 196 ps at TT and 158 ps at FF from ``clk`` (``cfg_clk``: 160, 122 and 100 ps), in sign-off's run of E27, the layout of release 1.1. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS and about 24 ps at FF in the layout flow's estimate. The token port's registers hang on a branch of their own, whose earliest register leads the mean by 47.1 ps at SS in sign-off (their mean by about 39 ps at SS and 16 ps at FF, from the project's flat clock check against sign-off's mean), and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 301 ps at SS, 222 ps at TT and 180 ps at FF from ``clk`` (``cfg_clk``: 149, 112 and 92 ps), in sign-off's run of E41, the layout of release 1.2. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS (51.2 ps in E41) and 43.2 ps at FF in the layout flow's estimate, and leads the token port's branch by at least 25 ps at SS (37.1 ps). The token port's registers hang on a branch of their own, whose earliest register leads the mean by 43.0 ps at SS in sign-off (their mean by about 40 ps at SS and 17 ps at FF, from the project's flat clock check against sign-off's mean), and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------
@@ -196,12 +196,12 @@ The engine's grid has rails on M1 and M2, straps on M5, M6 (off the tiles) and M
 
 Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 59 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
 
-The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E27 measured 1.57% on VDD and 1.62% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
+The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E41 measured 1.43% on VDD and 1.46% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-At TT and the workload's activity (the testbench's workload, 2,600 ns), run E27 gives 108.3 mW for the engine, 282 nJ for the workload. Of that, 85.2 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 23.1 mW is in the engine's own cells: 3.0 mW in its clock tree, 9.2 mW in its registers and 10.9 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
+At TT and the workload's activity (the testbench's workload, 2,600 ns), run E41 gives 106.5 mW for the engine, 277 nJ for the workload. Of that, 85.2 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 21.3 mW is in the engine's own cells: 2.8 mW in its clock tree, 9.2 mW in its registers and 9.2 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
 
 Estimates
 ---------

@@ -445,4 +445,4 @@ The limits take the die area at the freeze as an upper bound for each level (2,6
      - 161.190 um, less a notch of 64.260 um from y = 96.930 um
      - 51,332 um2 (61,069 um2 bounding box)
 
-Both tile outlines give 58% at the core. The top's utilization target of 52% is a floor at placement, met by the fourth outline (53.4% in run E25, 52.7% in run E27, the layout of release 1.1) and missed by the freeze outline (35.4%).
+Both tile outlines give 58% at the core. The top's utilization target of 52% is a floor at placement, met by the fourth outline (53.4% in run E25, 52.7% in run E27, the layout of release 1.1, and 52.6% in run E41, that of release 1.2) and missed by the freeze outline (35.4%).

@@ -699,3 +699,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2, 32,286 cells
      - release-3.rst
+   * - R4
+     - ssm_tile
+     - 1eb693b
+     - release 1.2: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS; layout byte for byte that of T10
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2, 9,799 cells
+     - release-4.rst
+   * - R4
+     - ssm_engine
+     - 1eb693b
+     - release 1.2: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS, every own check passes; layout byte for byte that of E41; 135 hold buffers
+     - +122.9 (sign-off), +28.5 flat
+     - 0
+     - +7.1 (sign-off), +5.7 flat
+     - 0
+     - 0
+     - 61,069 um2, 26,597 cells
+     - release-4.rst

@@ -351,3 +351,6 @@ $(addprefix bench-case-,$(BENCH_CASES)): bench-case-%:
 
 checks-clean:
 	rm -rf $(CHECKS_BUILD) $(BENCH_BUILD) $(BUILD)/ssm_tile/eqcheck $(BUILD)/ssm_tile/eqcheck_final
+
+# Flat analyses across the hierarchy
+-include tools/flat_layout.mk tools/flat_extract.mk tools/flat_crosstalk.mk tools/flat_drop.mk tools/glitch_bar.mk

@@ -352,5 +352,28 @@ $(addprefix bench-case-,$(BENCH_CASES)): bench-case-%:
 checks-clean:
 	rm -rf $(CHECKS_BUILD) $(BENCH_BUILD) $(BUILD)/ssm_tile/eqcheck $(BUILD)/ssm_tile/eqcheck_final
 
-# Flat analyses across the hierarchy
+# Flat analyses across the hierarchy, on the final layouts of both levels and
+# the output of their whole sign-off runs, so outside CI
+
 -include tools/flat_layout.mk tools/flat_extract.mk tools/flat_crosstalk.mk tools/flat_drop.mk tools/glitch_bar.mk
+
+FLAT_ANALYSES := flat-layout flat-extract flat-crosstalk glitch-bar flat-glitch flat-drop
+FLAT_CASE_TARGETS := case-flat-layout case-flat-extract case-flat-coupling case-flat-views case-flat-crosstalk \
+  case-glitch-bar case-flat-glitch case-flat-drop
+FLAT_CASES_RESULTS := flat_layout flat_extract flat_coupling flat_views flat_crosstalk_exception flat_crosstalk_coupling \
+  glitch_bar flat_glitch_over_bar flat_glitch_beyond_tile flat_glitch_no_bar flat_glitch_missing flat_glitch_truncated \
+  flat_glitch_unparsed flat_glitch_unknown_node flat_glitch_unknown_load flat_drop
+
+.PHONY: flat-analyses check-cases-flat
+
+# Run every analysis, each printing its table, and fail if any failed
+flat-analyses:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(FLAT_ANALYSES)
+
+# Run every bad input of the flat analyses, then count them
+check-cases-flat:
+	@mkdir -p $(CASES_BUILD) && rm -f $(foreach case,$(FLAT_CASES_RESULTS),$(CASES_BUILD)/$(case).result)
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(FLAT_CASE_TARGETS)
+	@passed=$$(cat $(foreach case,$(FLAT_CASES_RESULTS),$(CASES_BUILD)/$(case).result) 2>/dev/null | grep -c pass); \
+	  echo "flat cases: $$passed passed, $$(($(words $(FLAT_CASES_RESULTS)) - passed)) failed"; \
+	  test $$passed -eq $(words $(FLAT_CASES_RESULTS))

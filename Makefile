@@ -406,8 +406,8 @@ case-view-timing: ssm_tile-handoff
 	$(call view_case,view_timing,FAIL SS feed input setup,$(call view_timing,ssm_tile,,,SS=$(VIEW_BUILD)/cases/ssm_tile_SS.lib))
 
 # Every level from this checkout to GDS, its whole sign-off run, then the
-# project's own checks, flat timing among them, on sign-off's layouts;
-# outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the release bars.
+# project's own checks, flat timing and the flat analyses among them, on
+# sign-off's layouts; outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: handoff
@@ -416,5 +416,5 @@ signoff: handoff
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
-	  bench-own bench-cases handoff-check view-cases || status=1; \
+	  bench-own bench-cases handoff-check view-cases flat-analyses check-cases-flat || status=1; \
 	exit $$status

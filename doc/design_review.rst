@@ -125,8 +125,8 @@ The plan was reviewed by reading before any design work, against the requirement
    * - C7
      - The top's M6 wires run over the tile's logic, and sign-off times the tile by its Liberty view, so crosstalk between those wires and the tile's M5 wires is not timed at either level.
      - medium
-     - Open, and it applies to the fourth outline too (record engine-08). Timing it would need the tile's parasitics with the top's wires over it, which neither level's view carries.
-     - not covered
+     - The flat layout of the release is extracted with coupling and timed flat, with coupling between the levels counted twice for setup and not at all for hold, and every net with such coupling is held to the glitch bar (specification, Flat analyses). On release 1.2's layouts the worst flat setup is +25.9 ps and hold +3.8 ps, 2.6 ps and 1.9 ps below flat timing without it, and the worst glitch bound is 7.4% of VDD against 24%, so no layout change was needed.
+     - run F1 (record flat-01), ``make flat-crosstalk flat-glitch``
    * - C8
      - The tile's rows rounded up give 70.47 um, a die of 2,663.8 um2, over the tile's outline goal of 2,660 um2.
      - low
@@ -200,8 +200,8 @@ The plan was reviewed by reading before any design work, against the requirement
    * - P9
      - The top's drop is analysed with the tiles' supply fed at every M6 strap, and the tile's with every strap ideal, so the drop along a tile's straps between the top's vias onto them falls in neither share.
      - medium
-     - Open. It needs a flat drop analysis of the top with the tiles' grids, which neither level's sign-off runs.
-     - not covered
+     - A flat drop analysis joins each copy's grid to the top's at the top's vias onto its straps (specification, Flat analyses). On release 1.2's layouts the flat drop is 1.571% on VDD and 1.492% on VSS against 3%, and the worst copy's share is 0.333% against 1%, four times the tile's own figure but well inside its share.
+     - run F1 (record flat-01), ``make flat-drop``
    * - P10
      - The cut budget gave M6's 1,419 free tracks of the first macro column as after the reserve, and the top level text placed E11's overflow in the first pair channel rather than in the notch margin at its upper end.
      - low

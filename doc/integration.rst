@@ -124,6 +124,8 @@ Keep-outs and blockages
 
 The engine's LEF obstructs its whole rectangle on M1 to M8 and on the well, gate, active and threshold implant layers, which its cells draw, and the notch on every layer, so you cannot route over the engine below M9: take your wires around it, or into the notch from its north and east sides. M9 holds nothing but the supply pins, the straps of both rails, so the LEF obstructs M9 and Pad in the notch only and gives the straps shape by shape. Your bumps can therefore sit on Pad above the straps (see Power), and the engine needs no ring of yours. Note that a bump that overhangs the notch still meets the notch's Pad obstruction. Inside the engine every macro and tile keeps a halo of 1.08 um free of cells, and rows narrower than 14 um are removed, so the engine's own placement needs nothing from you at its edges. Abut the discretization block against the notch's two inner edges; the token pins lie on the lower one.
 
+Inside the engine the top level routes its own signals over the tiles on M6 and M7, between the tiles' M6 supply straps and above their M5 wires. Neither level's sign-off sees the coupling between those wires, so the engine's flat analyses time it and bound its glitches on the flat layout (run F1): with that coupling counted twice for setup and not at all for hold, flat setup is +25.9 ps at SS and flat hold +3.8 ps at FF, and the largest glitch bound is 7.4% of VDD against a bar of 24%. Your own wires cannot reach the tiles, since the engine's LEF closes M1 to M8 over its whole rectangle, and M9 above it holds only the supply straps. A wire of yours on Pad above the engine couples only to those straps.
+
 Clocks and resets
 -----------------
 
@@ -197,6 +199,8 @@ The engine's grid has rails on M1 and M2, straps on M5, M6 (off the tiles) and M
 Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 59 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
 
 The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E41 measured 1.43% on VDD and 1.46% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
+
+The engine's own drop includes its tiles. On the flat layout of release 1.2, with each tile's grid joined to the engine's at the engine's vias onto the tile's M6 straps, the drop is 1.571% on VDD and 1.492% on VSS from the same feed points (run F1), within the engine's 2%. A tile's share from those vias down to its cells is at most 0.333%, about four times the tile's own figure, because the tile's own analysis feeds its straps along their whole length. Both figures assume the feed points above. A bump map that feeds fewer M9 straps raises the engine's part, not the tiles'.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~

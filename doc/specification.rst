@@ -404,10 +404,47 @@ Targets
      - 32 state-token updates a cycle after the first block's fill (``FIGURE updates_per_cycle``)
    * - flat timing
      - setup and hold slack at least 0 in both modes at every corner, with the tiles' netlists and parasitics, and no exception on a path inside a tile
+   * - flat timing with cross-level coupling
+     - as flat timing, on the flat layout's own extraction with cross-level coupling counted twice for setup and not at all for hold (Flat analyses)
+   * - glitch across the levels
+     - charge-sharing bound at FF at most 24% of VDD on every net with cross-level coupling
+   * - flat static drop
+     - 3% a rail over the flat layout, and each tile copy's share from the top's vias to its cells within 1%
    * - clock at port registers
      - in flat timing, at most 50 ps of skew among the registers of each port group and among the tiles' edge registers, and at most 50 ps between the mean insertion of the tiles' edge registers and of the top's registers across the tile edge
 
 The 50 ps bound on port register skew holds the registers of each port group within 50 ps of one another in flat timing, and it is a little more than the spread of the tiles' insertion delay in one tree (18 ps) and of a leaf level of the top's tree. The bound against the mean, from which the token and result budgets count, is sign-off's 62.5 ps, which the token branch's lead must meet (Clock tree).
+
+Flat analyses
+-------------
+
+Each level is signed off alone: the tile from its own extraction, and the top from its own with the tile as its abstract and Liberty view. Three effects therefore fall in neither run. The top's signal wires on M6 and M7 couple to the tile's wires under them, which changes the delay of both and can put a glitch on either. The top's drop analysis feeds each tile at every M6 strap, and the tile's takes every strap as ideal, so the drop along a tile's straps between the top's vias onto them is in neither share. The project analyses these three on a flat layout of the release, beside its flat timing, and ``make signoff`` runs them.
+
+Flat layout
+~~~~~~~~~~~
+
+``make flat-layout`` places each tile copy's routed layout (the tile's final DEF) in the top's final DEF at the copy's origin and orientation, and writes the result to ``build/flat/``. The copies' cells and nets are named ``u_tileN/`` followed by the tile's own name, as in flat timing's netlist. A tile net on a tile pin joins the top's net on that pin and takes its name, and the tile's supply nets join the top's. The script then checks the result against both levels: every instance, net, wire segment, via and supply shape of each copy, every connected tile pin touched by the wires of both levels, and every top via onto a tile's M6 strap landing on the copy's strap of the same net. A copy moved by one track fails it.
+
+Coupling across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat layout is extracted with the kit's extraction rules and via resistances, which sign-off's extraction reads too. The rules hold one process corner, so one extraction serves SS, TT and FF, as it does in sign-off. A coupling capacitor is cross-level when its two nets lie in different levels or in different tile copies. A tile net that joined a top net counts as the top's, so its coupling with the nets of its own copy counts as cross-level too, which can only make a data path slower for setup and faster for hold than it is.
+
+Flat timing with coupling (``make flat-crosstalk``) grounds every coupling capacitor at both ends. For setup, cross-level coupling counts twice, as if every aggressor switched against the victim. For hold, it does not count at all, as if every aggressor switched with the victim. Coupling within one level counts once, as sign-off's timing counts it. The targets are those of flat timing: setup and hold slack at least 0 in both modes at every corner, and the carry loop with no exception. The views come from an extraction that keeps every coupling capacitor. Sign-off's extraction drops the couplings under 0.1 fF, 1.4% of the top's capacitance, so a second extraction at that threshold serves only to compare the flat layout's nets with each level's own extraction.
+
+Glitch bar
+~~~~~~~~~~
+
+A glitch on a net held by its driver peaks below the charge-sharing bound VDD x Cc / C, where Cc is the net's cross-level coupling and C its total capacitance: wire, coupling and the input capacitance of its load pins at FF (the lesser of rise and fall). Coupling between a copy's net and a top net that took in a tile port wire counts only where it exceeds the tile's own coupling between the same two tile nets, because that part is the same wires at the same spacing inside the tile.
+
+The bar comes from the kit's cells at the fast corner (0.77 V, 0 C). DC sweeps in ngspice of INVx1 and of the data input of the SDFH scan flip-flops (clock low, scan enable low), in RVT, LVT and SLVT, give the input voltages where the gain is -1 (``make glitch-bar``). The smallest noise margin is the SLVT flip-flop's low margin, 185.4 mV, or 24.08% of VDD, so the bar is 24% of VDD. The inverters alone would give 27%. A DC margin leaves out a gate's dynamic noise immunity, which lets a short glitch exceed it without harm, so the bar errs on the safe side.
+
+Drop shares
+~~~~~~~~~~~
+
+``make flat-drop`` solves the static drop of the flat layout's grid: the top's grid with each copy's grid joined at the top's vias onto its M6 straps, fed from the bump feed points of the top's sign-off, at each instance's power on the workload and with every SRAM's 2 mW allowance added, as sign-off adds it. Layer and via resistances are the kit's. Each copy draws the tile's own sign-off workload, since no run gives each copy's activity apart. The drop must stay within 3% of the supply on each rail, the requirement's bar for the two levels together.
+
+A copy's share is the drop from the highest of the nodes where the top's vias meet its M6 straps down to its lowest cell (the mirror for VSS), and it must stay within the tile's 1%. This share is larger than the tile's own sign-off figure, because the tile's analysis feeds every strap along its whole length, while in the flat layout the straps are fed only at the top's vias and the via nodes themselves differ in voltage. A copy with its straps and no vias onto them fails the analysis.
 
 RTL freeze
 ----------

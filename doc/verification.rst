@@ -90,6 +90,8 @@ Own simulations
 
 Flat timing (``make flat-timing``) times the top with both levels' routed netlists and sign-off's parasitics for each corner, each tile copy annotated by its path, in both modes at every corner. It fails on negative setup or hold slack, on a net without parasitics and on any exception that names a pin or cell inside a tile, and it reports the tiles' paths and the carry loop apart. ``make port-clocks`` reports the clock insertion and skew at the token, result and register port registers and at the registers on both sides of the tile edges, against the 50 ps bound of the specification. Both read the output of a whole sign-off run, so they run under ``make signoff`` and not in CI. The port budgets count from the mean clock arrival at the registers, and in flat timing that mean takes in the tiles' registers too. It lies about 8 ps earlier than the top's own mean, so the flat port paths are judged against budgets 8 ps earlier than in sign-off. Paths between registers are not affected. Each check fails on its bad input in ``tests/cases`` (``make check-cases``, ``make check-cases-layout``, ``make case-scan-shift``, ``make case-floorplan-check``, ``make case-floorplan-channel``). The top's own placement fails the floorplan check on its utilization, and the channel case moves one SRAM so that a channel is too narrow for rows and too wide to be plain.
 
+The flat analyses (``make flat-analyses``) build a flat layout of both levels' final layouts and check it against both, extract it with coupling, time it with cross-level coupling counted twice for setup and not at all for hold, bound every cross-level glitch against the bar that ``make glitch-bar`` derives from the kit's cells, and solve the flat supply drop with each tile copy's share (specification, Flat analyses). They read the output of both whole sign-off runs and run under ``make signoff``. ``make check-cases-flat`` runs their 16 bad inputs: a tile copy moved by one track, a DEF with an unknown cell, a tile net whose wire differs from its level's, a view whose names the database lacks, a carry-loop false path and the carry loop's coupling raised twentyfold, a model file without the RVT cards, eight glitch inputs (a net over the bar, a net over it only by the coupling beyond the tile's own, no bar, a missing, truncated or unparsable SPEF, a coupling to an unknown node, a load pin without Liberty capacitance), and a tile copy without the top's vias onto its straps. Each fails as it must (run F1).
+
 Surviving mutants and known weaknesses
 --------------------------------------
 

@@ -721,3 +721,14 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2, 26,597 cells
      - release-4.rst
+   * - F1
+     - flat (T10 in E41)
+     - d2da9ae
+     - flat analyses of release 1.2's layouts: flat layout checked, crosstalk timing passes in both modes at every corner, glitch bound 7.4% of VDD against 24%, flat drop 1.571% VDD and 1.492% VSS, copy share at most 0.333%; no layout change
+     - +25.9 (flat, cross-level coupling twice)
+     - 0
+     - +3.8 (flat, cross-level coupling none)
+     - not run
+     - not run
+     - 61,069 um2, 222,522 instances flat
+     - flat-01.rst

@@ -79,6 +79,30 @@ Drop
 
 The worst drop of each rail lies at the top's east edge under the notch, as in the top's own sign-off. The copies' shares are 0.22 to 0.33%, about four times the tile's own figure of 0.077%, because the tile's analysis feeds its straps along their whole length. The solver's network was solved a second time with ngspice, which agreed within 0.94 uV at every cell. The first version of the check raised each SRAM to at least 2 mW and read 1.505% on VDD with 84.5 mW in all; the limits add 2 mW to each SRAM's workload power, as sign-off does, and the check now follows them (106.0 mW). The kit's technology LEF gives M8 and M9 no resistance, so they are taken from its extraction rules (0.338 and 0.356 ohm a square). Sign-off takes M7's 0.401 for both, and with that the flat VDD drop reads 1.528% in the version at 84.5 mW.
 
+Changes to the analyses
+-----------------------
+
+Three changes followed from the first version's output. None changed a layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First version
+     - F1
+   * - extraction of the views
+     - sign-off's threshold, 8,743 nets with cross-level coupling, 1,006.8 fF
+     - every coupling kept, 17,557 nets, 1,555.0 fF
+   * - flat setup at SS, hold at FF
+     - +27.1 ps, +3.8 ps
+     - +25.9 ps, +3.8 ps
+   * - nets over the glitch bar
+     - 1,071, worst 79.1% of VDD
+     - none, worst 7.4%
+   * - flat drop on VDD, power
+     - 1.505%, 84.5 mW (each SRAM at least 2 mW)
+     - 1.571%, 106.0 mW (each SRAM's 2 mW added)
+
 Hold buffers that sign-off needs
 --------------------------------
 

@@ -732,3 +732,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - not run
      - 61,069 um2, 222,522 instances flat
      - flat-01.rst
+   * - R5
+     - ssm_tile
+     - 21052c0
+     - release 1.3: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS; layout byte for byte that of T10
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2, 9,799 cells
+     - release-5.rst
+   * - R5
+     - ssm_engine
+     - 21052c0
+     - release 1.3: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS, every own check and every flat analysis passes; layout byte for byte that of E41
+     - +122.9 (sign-off), +28.5 flat, +25.9 flat with cross-level coupling
+     - 0
+     - +7.1 (sign-off), +5.7 flat, +3.8 flat with cross-level coupling
+     - 0
+     - 0
+     - 61,069 um2, 26,597 cells
+     - release-5.rst

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Rows Q1 to Q6 come from a sixth reading, of the specification alone with the clock tree and scan sections as changed for the hold recovery (record engine-11). That change is in the flow since release 1.2 (record engine-12). Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
+The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Rows Q1 to Q6 come from a sixth reading, of the specification alone with the clock tree and scan sections as changed for the hold recovery (record engine-11). That change is in the flow since release 1.2 (record engine-12). Rows D1 to D10 come from a seventh reading, of the specification and the interface document with release 1.4's change alone: the decay range flag, its pipeline and place, and the plan of its functional ECO (record eco-01). Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
 
 .. list-table::
    :header-rows: 1
@@ -237,5 +237,55 @@ The plan was reviewed by reading before any design work, against the requirement
      - low
      - The clock step logs each delay buffer and the leads after it. Three stood at the register tree's root and one or two at the token branch's (E28 to E35, E41), beside the tree's root, under the cap of four.
      - clock step logs of E28 to E35 (record engine-11) and E41 (record engine-12)
+   * - D1
+     - The routed top has no free site: every site holds a start cell or fill. With every start cell locked, legalization of the new cells fails, and the plan neither takes the fill out nor puts it back.
+     - high
+     - The stage takes the fill out first and puts it back after routing. Sign-off's frozen placement and its cell counts leave fill out.
+     - run E42: 119 cells legalized with every start cell locked, frozen placement passes with cells_moved 0, and the DRC and LVS decks pass on the refilled layout
+   * - D2
+     - A new pin on a net removes and routes the whole net again: the two clock leaves and the 320 decay nets of ``write_data``, whose hold at the SRAMs and at the token registers the plan claimed could only improve.
+     - high
+     - The specification now says that those nets are routed again and that sign-off judges their hold on the ECO layout. The run record compares the SRAM write and token input hold before and after.
+     - sign-off slack of ``ssm_engine_eco`` at FF, flat timing and flat crosstalk timing on the ECO layout (record eco-01)
+   * - D3
+     - The cells_added goal was the cones' synthesized cells alone, so one repair buffer, and perhaps the two new registers, would fail it.
+     - high
+     - The estimate is the cones' gates and new registers before matching, plus one in ten for repair (154), which make checks against the goal before the stage runs.
+     - ``make engine-eco-cones``, sign-off goals of ``ssm_engine_eco`` (119 cells added in E42)
+   * - D4
+     - The hold need of the path from ``decay_high`` to ``decay_error`` was given as the clock step's 20 to 42 ps window on the placement, while sign-off reads the token lead up to 13 ps higher, and the path named the comparisons, which lie before ``decay_high``.
+     - medium
+     - The path and its need are stated as the token lead up to sign-off's 62.5 ps bound plus the register tree's lag.
+     - sign-off hold of ``ssm_engine_eco`` (record eco-01)
+   * - D5
+     - The flag's section said the token branch leads the SRAMs, where the clock tree section has the SRAMs leading the token branch.
+     - medium
+     - Corrected.
+     - reading of the two sections
+   * - D6
+     - Placing each cell at the mean of its neighbours is undefined for the OR tree's inner gates and pulls ``decay_high`` out of the feed strip toward ``decay_error``.
+     - medium
+     - Each new register is placed first at the mean of the start cells that its own cone reads, and the gates follow over rounds that start from the registers.
+     - run E42: ``decay_high`` on a token leaf and stitched ahead of a token register, ``decay_error`` 7 um from its scan neighbour in the register file
+   * - D7
+     - A testbench at the ports cannot find the access edge, so a mutant where a clear beats a set, or where the flag takes one more stage, survives every run.
+     - medium
+     - The interface now gives the access edge as the third ``clk`` edge after the ``cfg_clk`` edge that takes the request (the fourth if the synchronizer settles late), so the bench can time a beat against it.
+     - bench runs of the patched bench, mutants of ``ssm_engine_eco``
+   * - D8
+     - The start is release 1.3's top as make rebuilds it, which need not be the database that went to chip integration, and the frozen check compares with that same rebuild.
+     - medium
+     - The stage stops unless the start's DEF has the SHA-256 recorded by run E41 and release run R5.
+     - ``make engine-eco-function``, which checks it before the stage
+   * - D9
+     - No step updates the chain list that the integration notes give, so the chains that gain a flip-flop are one bit longer than the notes say.
+     - medium
+     - The integration notes give release 1.4's chain lengths from the scan shift simulation of the ECO layout.
+     - ``engine-scan-shift`` on the ECO layout, integration notes
+   * - D10
+     - The nearest flip-flop of a clock branch can be a synchronizer stage, which is on no chain.
+     - low
+     - The stage takes the nearest scan flip-flop that is not a synchronizer stage.
+     - run E42 log
 
 The same reading raised points that are not faults. The tile origins (39.072, 78.000, 116.880 and 155.808 um) lie exactly on the M5 grid, which the rounded figures in the region table hide. The spine of 18.63 um follows from the notch's lower edge, which the macro stack sets, and the die height, so the notch's height is an outcome and not an input. The discretization block's size is not given in the requirements, so the specification cannot show that the smaller notch (151.524 x 64.260 um against 158.436 x 64.530 um) still holds it, and an integrator must check it. The crosstalk of the top's M6 wires over the tile is row C7. The pipeline's two spine stages and the FIFO depth belong to the frozen RTL and were not changed by the outline.

@@ -220,9 +220,9 @@ Registers
      - channels in the rotation, 1 to 128
    * - 4
      - STATUS
-     - RO, bit 1 W1C
+     - RO, bits 1 and 2 W1C
      - 1
-     - bit 0 idle, bit 1 configuration error
+     - bit 0 idle, bit 1 configuration error, bit 2 decay range error (from release 1.4)
    * - 5
      - BLOCKS
      - RO
@@ -231,9 +231,18 @@ Registers
 
 Unused bits of CONTROL and STATUS read as 0 and are ignored on writes. BLOCK_LEN, CHAN_BASE and CHAN_COUNT take the whole 16-bit word, so a value is in range only if the whole word is (a write of 200 or 0x0108 to CHAN_BASE is out of range). BLOCKS counts in all 16 bits. Addresses 6 to 15 read as 0.
 
-A write to BLOCK_LEN, CHAN_BASE or CHAN_COUNT with a value out of its range, and a write to BLOCKS or to addresses 6 to 15, is ignored and sets STATUS bit 1. A write to STATUS with bit 1 set clears that bit, and other writes to STATUS are ignored without error. A write to CONTROL is never out of range.
+A write to BLOCK_LEN, CHAN_BASE or CHAN_COUNT with a value out of its range, and a write to BLOCKS or to addresses 6 to 15, is ignored and sets STATUS bit 1. A write to STATUS clears each of bits 1 and 2 that is set in its data and is otherwise ignored without error. A write to CONTROL is never out of range.
 
 STATUS bit 0 is 1 when no beat of an unfinished block has been accepted and no result is in the engine or its FIFO. BLOCKS counts up by one at the edge that transfers the last result beat of a block.
+
+Decay range error
+~~~~~~~~~~~~~~~~~
+
+STATUS bit 2 reports a breach of the decay's range, from release 1.4 on. It is set by every token beat transferred with any of its 32 decay fields (eight lanes, four tokens) above 1020, that is 1021, 1022 or 1023, and it stays set until a write to STATUS with bit 2 set clears it. A compute reset clears it. A configuration reset alone leaves it as it is. Setting it changes nothing else: the state still wraps as described under Token stream, and the results are those of the reference model.
+
+Each register access is performed at one rising edge of ``clk``, its access edge. It is the third rising edge of ``clk`` after the rising edge of ``cfg_clk`` that takes the request (the first that samples ``cfg_req`` high), or the fourth when the first stage of the request's synchronizer settles late. Simulation without timing always gives the third. A beat transferred at edge ``n`` sets bit 2 at edge ``n+2``, so a read whose access edge is ``n+3`` or later returns it set. When a clearing write's access edge is ``n+2``, the edge at which the beat sets the bit, the setting beat wins and the bit stays set. So a beat transferred at the write's access edge less 2 or later leaves bit 2 set after the write, and one transferred at the access edge less 3 or earlier is cleared by it.
+
+Seen from the ports, a read returns bit 2 set for every beat transferred before ``cfg_req`` rises, and a clearing write clears it for every such beat. For a beat transferred after ``cfg_ack`` rises, a read does not yet show it and the bit is set again after the write. For a beat transferred between the rise of ``cfg_req`` and the rise of ``cfg_ack``, the order is free, and either outcome is correct.
 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -195,6 +195,37 @@ Sequencing
 
 Blocks arrive as pass 1 (states 0 to 7) followed by pass 2 (states 8 to 15), each BLOCK_LEN beats. At its first beat a block samples BLOCK_LEN, its channel and a pending clear. The register map, the rotation rule and when a write takes effect are given in the interface document.
 
+Decay range flag
+~~~~~~~~~~~~~~~~
+
+From release 1.4, STATUS bit 2 records a token beat with a decay above 1020 (Interface, Decay range error). It takes two register stages after the token registers, both in the top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Unit
+     - Next value
+   * - n
+     - ``write_data``, ``write_valid``
+     - token feeder
+     - the beat transferred at this edge, and 1 for a transfer (release 1.3's registers)
+   * - n+1
+     - ``decay_high``
+     - token feeder
+     - ``write_valid`` and any of the 32 decay fields of ``write_data`` above 1020
+   * - n+2
+     - ``decay_error``
+     - register file
+     - ``decay_high``, or its own value unless a write to STATUS with bit 2 set is performed at this edge
+
+A field is above 1020 when its bits 9 to 2 are all 1 and bit 0 or 1 is 1. Each of the 32 comparisons takes a few gates beside the token registers of its field, and a 32-input OR tree joins them ahead of ``decay_high``, whose path has the whole cycle. ``decay_error`` is read as STATUS bit 2 through the read data register, so a read performed at edge n+3 or later returns it. Setting has priority over clearing at edge n+2, so a beat is never lost to a write in the same cycle. ``decay_error`` takes the compute reset. ``decay_high`` needs none, because it follows ``write_valid``, which is cleared in the first cycle of reset.
+
+``decay_high`` lies among the token registers and hangs on a leaf of the token branch of the clock tree. It is not a port register, since no port reaches it without a register between. ``decay_error`` lies beside the register file and hangs on a leaf of the register tree. The path between them (``decay_high``'s clock to output, the wire to the register file and the set gate) crosses from the token branch to the register tree, which lags it, so its hold need grows by the token branch's lead over the registers' mean, up to sign-off's 62.5 ps bound, and by the register tree's own lag behind that mean. The wire from the feed strip to the register file gives most of that, and the ECO's hold repair adds a delay cell where it does not. Both are scan flip-flops in the top's chains, ``decay_high`` among the token registers of its chain and ``decay_error`` among the register tree's, so that no link runs from the token branch into the register tree (Scan).
+
+The 320 decay bits of ``write_data`` also drive the chunk macros' write data, whose hold the SRAMs' lead over the token branch provides (Clock tree). A comparison adds one gate input to each of those nets. The ECO routes each such net again, so its wire changes as well as its load, and the SRAMs' hold on those inputs is checked again by sign-off on the ECO layout. The new clock sinks add about 1 fF each to one token leaf and one register tree leaf, whose nets are routed again too. This moves those leaves' registers by a picosecond or two, and the token inputs' hold slack at the token leaf by as much. The run record of the ECO gives both before and after.
+
 Chunk length
 ~~~~~~~~~~~~
 
@@ -483,3 +514,49 @@ The limits take the die area at the freeze as an upper bound for each level (2,6
      - 51,332 um2 (61,069 um2 bounding box)
 
 Both tile outlines give 58% at the core. The top's utilization target of 52% is a floor at placement, met by the fourth outline (53.4% in run E25, 52.7% in run E27, the layout of release 1.1, and 52.6% in run E41, that of release 1.2) and missed by the freeze outline (35.4%).
+
+Functional ECO
+--------------
+
+Release 1.4 adds the decay range flag as a functional ECO on release 1.3's routed top, because the tile and the top's layout are already in chip integration. Release 1.3's RTL, testbench, constraints and flow scripts stay as they are, so that ``make`` still builds its database. The change to the RTL, the reference model and the testbench is a set of patches in ``eco/``, which make applies to copies under ``build/eco/``. The tile is not touched, and its layout stays that of release 1.3.
+
+The ECO stage (``make engine-eco-function``) works on the top's final database of release 1.3, as make builds it:
+
+#. Synthesize the patched RTL with the flow's synthesis script. Its netlist is the ECO's reference for equivalence, and the cells of the new and changed registers' fan-in cones give the estimate of cells added, before the ECO runs.
+#. Check that the start database is release 1.3's: the SHA-256 of its DEF must be the one that the release's run recorded, or the stage stops.
+#. Copy into the database the fan-in cones of the new registers (``decay_high``, ``decay_error``) and of the changed one (``read_hold[2]``, whose read multiplexer gains STATUS bit 2). Registers match by name, and a cone ends at a register, a port, a macro or a tile. A gate of the cone whose function and input signals equal those of a start gate (through buffers) is not copied, and its output is taken from that gate. New cells and nets take the prefix ``eco``. The old cone of a changed register is cut off its input, and gates left without a load are removed, repeatedly.
+#. Take the fill out. Place each new register at the mean of the start cells that its own cone reads, then each new gate at the mean of the cells that it connects to, over a few rounds. Take each new input from the branch of its signal's buffer tree that lies nearest, never from a port's own net.
+#. Make the new flip-flops scan flip-flops. Stitch each into a chain just ahead of its nearest scan flip-flop of the same clock branch (not a synchronizer's), and connect its clock to that flip-flop's leaf net.
+#. Buffer the new nets that need it, with every start cell and net held. Legalize with every start cell locked, so that only new cells move, into sites that held only fill.
+#. Remove the wires of every net with a new, moved or removed pin, clock leaves included, route them again incrementally, put the fill back and extract.
+
+Setup, hold and the electrical limits are then judged by sign-off on the ECO layout. A miss on a path through the new logic is repaired on the new cells alone, with every start cell held, in a further round of the stage.
+
+The stage stops on a failed step and is redone when the content of its inputs changes. Its sign-off configuration (``signoff/ssm_engine_eco.toml``) includes the top's limits unchanged and adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Setting
+     - Reason
+   * - frozen start
+     - release 1.3's final top layout
+     - the ECO's start, as make builds it
+   * - frozen items
+     - ports, pins, pin order, outline, placement, clock tree
+     - a functional ECO moves no start cell and rebuilds no tree
+   * - except
+     - the new flip-flops
+     - they are new sinks of the tree
+   * - except
+     - the removed gates of the old cone
+     - they lost their loads to the new cone
+   * - goal ``cells_added``
+     - at most the estimate of step 1
+     - the cones' gates and registers in the patched synthesis, before any is matched to a start gate, and one buffer in ten of them for repair
+   * - goal ``cells_moved``
+     - 0
+     - no start cell moves
+
+Its whole run includes the patched testbench with coverage and mutants on the patched RTL, and equivalence of the ECO layout with the patched RTL's synthesis. Every own check of the project runs on the ECO layout as on release 1.3's, and the hand-off views of the top are written from it.

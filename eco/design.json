@@ -1,0 +1,105 @@
+{
+  "top": "ssm_engine",
+  "files": [
+    "rtl/common/ssm_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_64x256.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/tile/carry_save_adder.sv",
+    "rtl/tile/decay_recode.sv",
+    "rtl/tile/scale_rows.sv",
+    "rtl/tile/scale_add.sv",
+    "rtl/tile/scan_combine.sv",
+    "rtl/tile/scan_tree.sv",
+    "rtl/tile/carry_unit.sv",
+    "rtl/tile/state_expand.sv",
+    "rtl/tile/coef_multiply.sv",
+    "rtl/tile/ssm_tile.sv",
+    "build/eco/rtl/engine/token_feeder.sv",
+    "build/eco/rtl/engine/scan_sequencer.sv",
+    "build/eco/rtl/engine/chunk_reader.sv",
+    "build/eco/rtl/engine/lane_sum.sv",
+    "build/eco/rtl/engine/partial_store.sv",
+    "build/eco/rtl/engine/bf16_round.sv",
+    "build/eco/rtl/engine/result_fifo.sv",
+    "build/eco/rtl/engine/register_port.sv",
+    "build/eco/rtl/engine/register_file.sv",
+    "build/eco/rtl/engine/ssm_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ssm_engine_tb",
+    "files": [
+      "build/eco/tb/ssm_model_pkg.sv",
+      "build/eco/tb/ssm_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=backpressure",
+      "+test=gaps",
+      "+test=registers",
+      "+test=sequence",
+      "+test=extremes",
+      "+test=resets +seed=1",
+      "+test=random_start +seed=2",
+      "+test=reset_sweep",
+      "+test=handshake_sweep"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/tb/ssm_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "ssm_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ssm_engine/setup.tcl",
+    "sdc": [
+      "constraints/ssm_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": 32
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -264,7 +264,11 @@ case-port-clocks: $(FLAT_INPUTS)
 
 BENCH_BUILD := $(BUILD)/bench
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_SOURCES := $(sort $(wildcard models/*.sv)) tests/models/icg_model.sv tb/ssm_model_pkg.sv tb/ssm_engine_tb.sv
+# Folders that hold the design's rtl/ and the bench's tb/: a patched copy for an ECO
+BENCH_ROOT ?= .
+BENCH_TB_ROOT ?= .
+BENCH_MODELS := $(sort $(wildcard models/*.sv)) tests/models/icg_model.sv
+BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_TB_ROOT)/tb/ssm_model_pkg.sv $(BENCH_TB_ROOT)/tb/ssm_engine_tb.sv
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 65 70 1014 1419
 
 # $(1) folder that holds rtl/, $(2) options and plusargs
@@ -297,7 +301,7 @@ bench-own:
 $(addprefix bench-own-,$(BENCH_OWN_RUNS)): bench-own-%:
 	@mkdir -p $(BENCH_BUILD)/own
 	@echo "bench-own: $*, $(call bench_own_args,$*)"
-	@$(call bench_sim,.,$(call bench_own_args,$*)) > $(BENCH_BUILD)/own/$*.log 2>&1; code=$$?; \
+	@$(call bench_sim,$(BENCH_ROOT),$(call bench_own_args,$*)) > $(BENCH_BUILD)/own/$*.log 2>&1; code=$$?; \
 	  awk '/^idle_clock: tile [0-9]+ edges/ { edges = edges " " $$7 "/" $$9 } \
 	    END { if (edges != "") print "bench-own: $* idle_clock edges/idle cycles of tiles 0 to 7:" edges }' $(BENCH_BUILD)/own/$*.log; \
 	  sed -n "s/^.*random start: \(the port's own request.*\)/bench-own: $* \1/p" $(BENCH_BUILD)/own/$*.log; \
@@ -331,10 +335,10 @@ bench-cases:
 
 $(addprefix bench-case-,$(BENCH_CASES)): bench-case-%:
 	@rm -rf $(BENCH_BUILD)/cases/$* && mkdir -p $(BENCH_BUILD)/cases/$*
-	@cp -r rtl $(BENCH_BUILD)/cases/$*/
+	@cp -r $(BENCH_ROOT)/rtl $(BENCH_BUILD)/cases/$*/
 	@patch -s -p1 -d $(BENCH_BUILD)/cases/$* < tests/cases/bench/$*.patch
 	@echo "bench-cases: $*, $(bench_case_args_$*) on the design"
-	@$(call bench_sim,.,$(bench_case_args_$*)) > $(BENCH_BUILD)/cases/$*.design.log 2>&1; code=$$?; \
+	@$(call bench_sim,$(BENCH_ROOT),$(bench_case_args_$*)) > $(BENCH_BUILD)/cases/$*.design.log 2>&1; code=$$?; \
 	  if [ $$code -ne 0 ] || ! grep -qx 'BENCH PASS' $(BENCH_BUILD)/cases/$*.design.log; then \
 	    grep -m 5 -E '^ERROR|Error' $(BENCH_BUILD)/cases/$*.design.log; \
 	    echo "bench-cases: $* FAIL, the design failed with exit $$code, see $(BENCH_BUILD)/cases/$*.design.log"; \
@@ -360,7 +364,7 @@ checks-clean:
 FLAT_ANALYSES := flat-layout flat-extract flat-crosstalk glitch-bar flat-glitch flat-drop
 FLAT_CASE_TARGETS := case-flat-layout case-flat-extract case-flat-coupling case-flat-views case-flat-crosstalk \
   case-glitch-bar case-flat-glitch case-flat-drop
-FLAT_CASES_RESULTS := flat_layout flat_extract flat_coupling flat_views flat_crosstalk_exception flat_crosstalk_coupling \
+FLAT_CASES_RESULTS := flat_layout flat_extract flat_coupling flat_views flat_crosstalk_exception flat_crosstalk_coupling flat_crosstalk_clock \
   glitch_bar flat_glitch_over_bar flat_glitch_beyond_tile flat_glitch_no_bar flat_glitch_missing flat_glitch_truncated \
   flat_glitch_unparsed flat_glitch_unknown_node flat_glitch_unknown_load flat_drop
 

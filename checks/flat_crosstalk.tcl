@@ -19,6 +19,12 @@ proc say {message} {
   puts "$::check_name: $message"
 }
 
+proc write_lines {file lines} {
+  set channel [open $file w]
+  puts $channel [join $lines \n]
+  close $channel
+}
+
 # Session settings
 set corner [env_or FLAT_CORNER SS]
 set mode [env_or FLAT_MODE func]
@@ -32,10 +38,80 @@ set spef_dir [env_or FLAT_SPEF_DIR build/flat/extraction]
 set reference_dir [env_or FLAT_REFERENCE [file join build flat_timing ${mode}_$corner]]
 set out_dir [env_or FLAT_OUT [file join build flat crosstalk ${mode}_$corner]]
 file mkdir $out_dir
+set port_reference [env_or FLAT_PORT_REFERENCE [file join $out_dir reference ports.txt]]
 
-# Each scene takes its name from its parasitics. Setup is timed in the
-# setup scene, hold in the hold scene, and the nominal scene is the reference
-# for what the cross-level coupling moves.
+# Return the early and late arrival of a clock's rising edge at a pin
+proc clock_arrival {pin clock {scene ""}} {
+  set command [list report_arrival -digits 6 $pin]
+  if {$scene ne ""} {
+    set command [list report_arrival -scene $scene -digits 6 $pin]
+  }
+  with_output_to_variable text $command
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "no arrival of $clock's rising edge at [get_full_name $pin] [expr {$scene eq "" ? "" : "in the $scene scene"}]"
+  }
+  list $early $late
+}
+
+# Find flat timing's reference register of each clock's port budgets, and its
+# arrival, in a session that loads the design as flat timing does. The
+# constraints pick the register nearest the mean arrival over the session's
+# scenes, so a session of three scenes would pick its own.
+if {[env_or FLAT_STAGE timing] eq "reference"} {
+  unset -nocomplain ::env(FLAT_EXTRA_SDC)
+  set out_dir [file dirname $port_reference]
+  file mkdir $out_dir
+  set flat_load_only 1
+  source [file join $root checks flat_timing.tcl]
+  if {[llength $problems]} {
+    stop "$mode $corner flat timing's session is not fit to time, [join $problems {, }]"
+  }
+  if {[catch {
+    set channel [open [file join $out_dir constraints.sdc]]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set references {}
+    foreach line [split $text \n] {
+      if {![regexp {^set_(?:input|output)_delay .*-reference_pin } $line]} {
+        continue
+      }
+      if {[string match "* -clock_fall *" $line]
+          || ![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $line -> clock]
+          || ![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> name]} {
+        error "cannot read the reference register of '$line'"
+      }
+      dict set references $clock $name 1
+    }
+    if {![dict size $references]} {
+      error "no port delay of flat timing's constraints counts from a register"
+    }
+    set lines [list "# Reference register of each clock's port budgets and its early and late arrival in ps,\
+      in flat timing's session of mode $mode at $corner (checks/flat_timing.tcl, loaded by checks/flat_crosstalk.tcl)" \
+      [list session $mode $corner]]
+    dict for {clock names} $references {
+      if {[dict size $names] != 1} {
+        error "the port delays of $clock count from [dict size $names] registers, [dict keys $names]"
+      }
+      set name [lindex [dict keys $names] 0]
+      set pin [get_pins $name]
+      lassign [clock_arrival $pin $clock] early late
+      lappend lines [list reference $clock $name $early $late]
+      say [format "flat timing's %s ports count from %s, early %.2f ps, late %.2f ps" $clock $name $early $late]
+    }
+    write_lines $port_reference $lines
+  } message]} {
+    stop "$mode $corner $message"
+  }
+  say "references written to $port_reference"
+  exit 0
+}
+
+# Each scene takes its name from its parasitics and has a mode of its own,
+# so that each can hold its own port delays and capture bounds. Setup is timed
+# in the setup scene, hold in the hold scene, and the nominal scene is the
+# reference for what the cross-level coupling moves.
 set scenes {setup hold nominal}
 foreach scene $scenes {
   set spef($scene) [env_or FLAT_[string toupper $scene]_SPEF [file join $spef_dir flat_$scene.spef]]
@@ -83,10 +159,89 @@ proc loaded_unannotated {} {
   return $loaded
 }
 
-proc write_lines {file lines} {
-  set channel [open $file w]
-  puts $channel [join $lines \n]
-  close $channel
+# Read constraints into one mode, holding back each port delay that counts
+# from a register until flat timing's arrival there is known
+proc read_sdc_held {file mode} {
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command ::plain_$command
+    proc ::$command {args} [string map [list COMMAND $command MODE $mode] {
+      if {"-reference_pin" in $args} {
+        lappend ::held_delays [list MODE COMMAND $args]
+        return
+      }
+      foreach port [lindex $args end] {
+        if {[catch {get_full_name $port} name]} {
+          set name $port
+        }
+        dict set ::direct_delays MODE $name 1
+      }
+      ::plain_COMMAND {*}$args
+    }]
+  }
+  set failed [catch {read_sdc_strict $file} message]
+  foreach command {set_input_delay set_output_delay} {
+    rename ::$command {}
+    rename ::plain_$command ::$command
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Return the capture bound of a clock pin for setup and for hold, rounded up
+# to 0.01 ps, and the clocks that reach it. For setup it is how much earlier
+# the clock's early arrival is in the hold scene than in the setup scene, for
+# hold how much later its late arrival is in the setup scene than in the hold
+# scene, the worst over every clock edge and transition at the pin.
+proc capture_bound {pin} {
+  foreach scene {setup hold} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set times($scene) {}
+    foreach {match clock edge rise_early rise_late fall_early fall_late} \
+        [regexp -all -inline {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $text] {
+      foreach transition {rise fall} {
+        set early [set ${transition}_early]
+        set late [set ${transition}_late]
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+          dict set times($scene) [list $clock $edge $transition] [list $early $late]
+        }
+      }
+    }
+  }
+  if {![dict size $times(setup)] || [lsort [dict keys $times(setup)]] ne [lsort [dict keys $times(hold)]]} {
+    error "the clock arrivals at [get_full_name $pin] are missing or differ between the setup and hold scenes"
+  }
+  set setup 0.0
+  set hold 0.0
+  set clocks {}
+  dict for {key values} $times(setup) {
+    lassign $values setup_early setup_late
+    lassign [dict get $times(hold) $key] hold_early hold_late
+    set setup [expr {max($setup, $setup_early - $hold_early)}]
+    set hold [expr {max($hold, $setup_late - $hold_late)}]
+    lappend clocks [lindex $key 0]
+  }
+  list [expr {ceil($setup * 100.0) / 100.0}] [expr {ceil($hold * 100.0) / 100.0}] [lsort -unique $clocks]
+}
+
+# Return each endpoint's worst slack, its startpoint and the clock pin that
+# captures it, in one scene. The clock pins are kept as objects.
+proc endpoint_slacks {scene side} {
+  set slacks {}
+  foreach end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    set capture [get_property $end endpoint_clock_pin]
+    set capture_name ""
+    if {$capture ne "" && $capture ne "NULL"} {
+      set capture_name [get_full_name $capture]
+      dict set ::capture_objects $capture_name $capture
+    }
+    if {![dict exists $slacks $pin] || $slack < [lindex [dict get $slacks $pin] 0]} {
+      dict set slacks $pin [list $slack [get_full_name [get_property $end startpoint]] $capture_name]
+    }
+  }
+  return $slacks
 }
 
 if {[catch {
@@ -94,7 +249,7 @@ if {[catch {
   source [file join $root flow common checks.tcl]
 
   # Check the inputs before the long reads
-  foreach file [concat [list $flat_db [file join $root checks flat_load.tcl] \
+  foreach file [concat [list $flat_db [file join $root checks flat_load.tcl] $port_reference \
       [file join $tile_dir layout final.v] [file join $engine_dir layout final.v]] \
       [lmap scene $scenes { set spef($scene) }]] {
     if {![file readable $file] || [file size $file] == 0} {
@@ -166,7 +321,8 @@ if {[catch {
     read_spef -name $scene $spef($scene)
   }
   foreach scene $scenes {
-    define_scene $scene -liberty $libraries -spef $scene
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty $libraries -spef $scene
   }
   set_scene setup
 
@@ -277,13 +433,125 @@ if {[catch {
   }
   set ::clock_tree_built 1
   set sdc_files [concat [list [file join $root constraints ssm_engine_$mode.sdc]] [env_or FLAT_EXTRA_SDC {}]]
-  foreach file $sdc_files {
-    say "reading $file"
-    read_sdc_strict $file
+  set held_delays {}
+  set direct_delays {}
+  foreach scene $scenes {
+    set_mode $scene
+    foreach file $sdc_files {
+      say "reading $file into the $scene scene's mode"
+      read_sdc_held $file $scene
+    }
   }
 
-  # Write back the constraints, and list the objects that each exception
-  # names. No exception may name anything inside a tile.
+  # Read flat timing's reference registers
+  set channel [open $port_reference]
+  set lines [lmap line [split [string trim [read $channel]] \n] {
+    if {[string match "#*" $line]} continue
+    set line
+  }]
+  close $channel
+  if {[lindex $lines 0] ne [list session $mode $corner]} {
+    error "$port_reference holds the references of '[lindex $lines 0]', not of session $mode $corner"
+  }
+  set references {}
+  foreach line [lrange $lines 1 end] {
+    lassign $line kind clock name early late
+    if {$kind ne "reference" || [llength $line] != 5 || ![string is double -strict $early] || ![string is double -strict $late]} {
+      error "cannot read the line '$line' of $port_reference"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "the reference register $name of $port_reference is not a pin of the flat layout"
+    }
+    dict set references $clock [list $pin $early $late]
+  }
+
+  # Set the held port delays in every mode, each from flat timing's reference
+  # register for its clock and shifted so that the register's arrival in each
+  # scene is flat timing's. An input delay adds the reference's late arrival
+  # for -max and its early one for -min, an output delay the other way round.
+  # An output's capture at the reference carries the register's own capture
+  # bound (below), which its delay gives back.
+  set capture_objects {}
+  set set_delays 0
+  foreach held $held_delays {
+    lassign $held scene command arguments
+    set clock ""
+    set sides {}
+    set flags {}
+    set values {}
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+      set word [lindex $arguments $index]
+      switch -exact -- $word {
+        -clock {
+          set clock [lindex $arguments [incr index]]
+        }
+        -reference_pin {
+          incr index
+        }
+        -max - -min {
+          lappend sides $word
+        }
+        -rise - -fall - -add_delay - -source_latency_included - -network_latency_included {
+          lappend flags $word
+        }
+        default {
+          if {[string match -* $word] && ![string is double -strict $word]} {
+            error "$command $word cannot count from flat timing's reference register"
+          }
+          lappend values $word
+        }
+      }
+    }
+    lassign $values delay ports
+    if {[llength $values] != 2 || ![string is double -strict $delay] || $clock eq ""} {
+      error "cannot read '$command $arguments'"
+    }
+    if {[llength [get_clocks -quiet $clock]] != 1} {
+      error "cannot read the clock of '$command $arguments'"
+    }
+    set clock [get_name [get_clocks $clock]]
+    if {![dict exists $references $clock]} {
+      error "$port_reference gives no reference register for $clock"
+    }
+    lassign [dict get $references $clock] pin flat_early flat_late
+    set key [get_full_name $pin]
+    if {![info exists arrival($scene,$key)]} {
+      set arrival($scene,$key) [clock_arrival $pin $clock $scene]
+      dict set capture_objects $key $pin
+      lassign [capture_bound $pin] bound_setup bound_hold
+      set reference_bound(setup,$key) [list $bound_setup 0.0]
+      set reference_bound(hold,$key) [list 0.0 $bound_hold]
+      set reference_bound(nominal,$key) [list 0.0 0.0]
+      say [format "%s's ports in the %s scene count from %s at %.2f ps early and %.2f ps late, flat timing's %.2f and %.2f" \
+        $clock $scene $key {*}$arrival($scene,$key) $flat_early $flat_late]
+    }
+    lassign $arrival($scene,$key) early late
+    lassign $reference_bound($scene,$key) extra_setup extra_hold
+    if {![llength $sides]} {
+      set sides {-max -min}
+    }
+    foreach side $sides {
+      if {$command eq "set_input_delay"} {
+        set shift [expr {$side eq "-max" ? $flat_late - $late : $flat_early - $early}]
+      } else {
+        set shift [expr {$side eq "-max" ? $early - $flat_early - $extra_setup : $late - $flat_late + $extra_hold}]
+      }
+      foreach port $ports {
+        if {[dict exists $direct_delays $scene [get_full_name $port]]} {
+          error "[get_full_name $port] has a delay from a register and one without, which cannot keep their order"
+        }
+      }
+      set_mode $scene
+      $command {*}$flags $side -clock $clock -reference_pin $pin [format %.6f [expr {$delay + $shift}]] $ports
+      incr set_delays
+    }
+  }
+  say "[llength $held_delays] port delays counted from flat timing's reference registers, $set_delays set in all"
+
+  # Write back the nominal scene's constraints, and list the objects that each
+  # exception names. No exception may name anything inside a tile.
+  set_mode nominal
   set constraints_file [file join $out_dir constraints.sdc]
   write_sdc $constraints_file
   set channel [open $constraints_file]
@@ -322,6 +590,76 @@ if {[catch {
   } else {
     say "no exception names a pin, cell or net of a tile"
   }
+
+  # Read each clock's uncertainty, to which the capture bounds are added
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set uncertainty($name,setup) 0.0
+    set uncertainty($name,hold) 0.0
+  }
+  foreach line [split $text \n] {
+    if {![string match "set_clock_uncertainty *" $line]} {
+      continue
+    }
+    if {![regexp {^set_clock_uncertainty\s+(?:-(setup|hold)\s+)?(\S+)\s+(?:\[get_clocks \{([^\}]+)\}\]|(\w+))\s*$} $line -> side value braced bare]
+        || ![string is double -strict $value] || ![info exists uncertainty($braced$bare,setup)]} {
+      error "cannot add the capture bounds to '$line'"
+    }
+    foreach side [expr {$side eq "" ? {setup hold} : $side}] {
+      set uncertainty($braced$bare,$side) $value
+    }
+  }
+
+  # Bound the capture clocks. Each scene gives every net one view of its
+  # cross-level coupling, which slows a capture clock for setup and speeds it
+  # up for hold, and so gives slack back. Each capture clock pin's uncertainty
+  # in the setup and hold scenes therefore takes in how far its clock moves
+  # between the two views. A pin's uncertainty replaces its clock's, so every
+  # capture pin gets both values in both scenes.
+  foreach {scene side} {setup max hold min} {
+    say "finding the capture clock pins of the $scene scene's endpoints"
+    endpoint_slacks $scene $side
+  }
+  set bound_lines [list "# Capture bound of each capture clock pin in ps, mode $mode, corner $corner,\
+    by checks/flat_crosstalk.tcl from the clock arrivals of the setup and hold scenes" [join {pin clocks setup_ps hold_ps} \t]]
+  set groups {}
+  set bounded {}
+  set largest(setup) {0.0 -}
+  set largest(hold) {0.0 -}
+  dict for {name pin} $capture_objects {
+    lassign [capture_bound $pin] bound(setup) bound(hold) clocks
+    foreach side {setup hold} {
+      set values [lsort -unique [lmap clock $clocks {
+        if {![info exists uncertainty($clock,$side)]} {
+          error "$clock reaches $name but is no clock of the constraints"
+        }
+        set uncertainty($clock,$side)
+      }]]
+      if {[llength $values] != 1} {
+        error "$name is reached by $clocks, whose $side uncertainties differ"
+      }
+      set clock_uncertainty($side) [lindex $values 0]
+      if {$bound($side) > [lindex $largest($side) 0]} {
+        set largest($side) [list $bound($side) $name]
+      }
+    }
+    dict lappend groups [list setup -setup [format %.2f [expr {$clock_uncertainty(setup) + $bound(setup)}]]] $pin
+    dict lappend groups [list setup -hold [format %.2f $clock_uncertainty(hold)]] $pin
+    dict lappend groups [list hold -setup [format %.2f $clock_uncertainty(setup)]] $pin
+    dict lappend groups [list hold -hold [format %.2f [expr {$clock_uncertainty(hold) + $bound(hold)}]]] $pin
+    dict set bounded $name [list $bound(setup) $bound(hold)]
+    lappend bound_lines [join [list $name [join $clocks ,] [format %.2f $bound(setup)] [format %.2f $bound(hold)]] \t]
+  }
+  dict for {key pins} $groups {
+    lassign $key scene side value
+    set_mode $scene
+    set_clock_uncertainty $side $value $pins
+  }
+  set_mode nominal
+  set bound_file [file join $out_dir capture_bounds.tsv]
+  write_lines $bound_file $bound_lines
+  say [format "capture bounds on %d clock pins in %s, largest for setup %.2f ps at %s, for hold %.2f ps at %s" \
+    [dict size $bounded] $bound_file {*}$largest(setup) {*}$largest(hold)]
 } message]} {
   stop "$mode $corner $message"
 }
@@ -340,19 +678,6 @@ proc worst_ends {scene side searches} {
     }
   }
   lrange [lsort -real -index 0 [dict values $found]] 0 2
-}
-
-# Return each endpoint's worst slack and its startpoint in one scene
-proc endpoint_slacks {scene side} {
-  set slacks {}
-  foreach end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
-    set pin [get_full_name [get_property $end endpoint]]
-    set slack [get_property $end slack]
-    if {![dict exists $slacks $pin] || $slack < [lindex [dict get $slacks $pin] 0]} {
-      dict set slacks $pin [list $slack [get_full_name [get_property $end startpoint]]]
-    }
-  }
-  return $slacks
 }
 
 # Return the worst slack of each endpoint pin in a report of full paths
@@ -416,6 +741,8 @@ if {[catch {
   set channel [open $report w]
   puts $channel "Flat timing of ssm_engine with cross-level coupling, mode $mode, corner $corner, by checks/flat_crosstalk.tcl"
   puts $channel "Setup is timed in the setup scene ($spef(setup)), hold in the hold scene ($spef(hold))."
+  puts $channel "Each capture clock pin's uncertainty holds its capture bound from $bound_file."
+  puts $channel "Port delays count from flat timing's reference registers at flat timing's arrival, from $port_reference."
   puts $channel "Wire capacitance as timed and as the files give it:"
   foreach line $read_back {
     puts $channel "  $line"
@@ -471,6 +798,16 @@ if {[catch {
     say "comparing each endpoint's $check slack in the $check and nominal scenes"
     set coupled [endpoint_slacks $check $side]
     set reference [endpoint_slacks nominal $side]
+    set unbounded [lsort -unique [lmap {pin entry} $coupled {
+      set capture [lindex $entry 2]
+      if {$capture eq "" || [dict exists $bounded $capture]} continue
+      set capture
+    }]]
+    if {[llength $unbounded]} {
+      set file [file join $out_dir unbounded_$check.txt]
+      write_lines $file $unbounded
+      lappend problems "capture bound, [llength $unbounded] clock pins capture $check endpoints without a bound, see $file"
+    }
     if {[lsort [dict keys $coupled]] ne [lsort [dict keys $reference]]} {
       error "the $check and nominal scenes time different endpoints for $check, [dict size $coupled] and [dict size $reference]"
     }
@@ -560,7 +897,8 @@ set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
 set channel [open [file join $out_dir summary.txt] w]
 puts $channel [join [concat $mode $corner [lmap key {all,setup all,hold tile,setup tile,hold carry,setup carry,hold loop,setup loop,hold} {
   format %.1f $slack($key)
-}] [format %.1f $loss(setup)] [format %.1f $loss(hold)] $verdict]]
+}] [format %.1f $loss(setup)] [format %.1f $loss(hold)] \
+  [format %.2f [lindex $largest(setup) 0]] [format %.2f [lindex $largest(hold) 0]] $verdict]]
 close $channel
 
 if {[llength $problems]} {

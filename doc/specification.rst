@@ -436,7 +436,7 @@ Targets
    * - flat timing
      - setup and hold slack at least 0 in both modes at every corner, with the tiles' netlists and parasitics, and no exception on a path inside a tile
    * - flat timing with cross-level coupling
-     - as flat timing, on the flat layout's own extraction with cross-level coupling counted twice for setup and not at all for hold (Flat analyses)
+     - as flat timing, on the flat layout's own extraction with cross-level coupling counted twice for setup and not at all for hold on data and launch clock paths, and each capture clock pin's shift between the two added to its uncertainty (Flat analyses)
    * - glitch across the levels
      - charge-sharing bound at FF at most 24% of VDD on every net with cross-level coupling
    * - flat static drop
@@ -461,7 +461,7 @@ Coupling across the levels
 
 The flat layout is extracted with the kit's extraction rules and via resistances, which sign-off's extraction reads too. The rules hold one process corner, so one extraction serves SS, TT and FF, as it does in sign-off. A coupling capacitor is cross-level when its two nets lie in different levels or in different tile copies. A tile net that joined a top net counts as the top's, so its coupling with the nets of its own copy counts as cross-level too, which can only make a data path slower for setup and faster for hold than it is.
 
-Flat timing with coupling (``make flat-crosstalk``) grounds every coupling capacitor at both ends. For setup, cross-level coupling counts twice, as if every aggressor switched against the victim. For hold, it does not count at all, as if every aggressor switched with the victim. Coupling within one level counts once, as sign-off's timing counts it. The targets are those of flat timing: setup and hold slack at least 0 in both modes at every corner, and the carry loop with no exception. The views come from an extraction that keeps every coupling capacitor. Sign-off's extraction drops the couplings under 0.1 fF, 1.4% of the top's capacitance, so a second extraction at that threshold serves only to compare the flat layout's nets with each level's own extraction.
+Flat timing with coupling (``make flat-crosstalk``) grounds every coupling capacitor at both ends. On data paths and launch clock paths, cross-level coupling counts twice for setup, as if every aggressor switched against the victim, and not at all for hold, as if every aggressor switched with the victim. On a capture clock path those views would give slack back, so each capture clock pin's uncertainty takes in how far its clock moves between them: for setup, its early arrival with the coupling counted twice less that without it, and for hold, its late arrival with the coupling counted twice less that without it. The tiles' leaf clock nets carry up to 0.78 fF of cross-level coupling, and the largest such bound is 2.6 ps. It covers the whole capture clock path, the part shared with the launch clock too, so it errs on the safe side for hold. Port budgets count from flat timing's reference register and its arrival for the same mode and corner, in each of the session's scenes. Coupling within one level counts once, as sign-off's timing counts it. The targets are those of flat timing: setup and hold slack at least 0 in both modes at every corner, and the carry loop with no exception. The views come from an extraction that keeps every coupling capacitor. Sign-off's extraction drops the couplings under 0.1 fF, 1.4% of the top's capacitance, so a second extraction at that threshold serves only to compare the flat layout's nets with each level's own extraction.
 
 Glitch bar
 ~~~~~~~~~~

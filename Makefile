@@ -16,6 +16,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/scan_shift.mk
 include $(sort $(wildcard flow/*/block.mk))
+include eco/eco.mk
 
 BLOCKS := $(patsubst flow/%/block.mk,%,$(sort $(wildcard flow/*/block.mk)))
 # Scripts that every stage sources; the ECO, hand-off and view scripts are
@@ -85,13 +86,15 @@ $(call pnr_stage,$(1),7_eco,eco,6_final.odb)
 # written from the flow's extraction put tok_ready's hold slack 11.8 ps above
 # sign-off's. The run's date line is left out, so that a run of the same
 # layout gives the same files.
+$(1)_SIGNOFF_CONFIG ?= signoff/$(1).toml
+
 $(BUILD)/$(1)/extraction.key: $(BUILD)/$(1)/6_final.odb FORCE
-	$$(call write_key,$(BUILD)/$(1)/6_final.def signoff/$(1).toml signoff/$(1).limits.toml $$($(1)_INPUTS),$$(SIGNOFF_VERSION))
+	$$(call write_key,$(BUILD)/$(1)/6_final.def $$($(1)_SIGNOFF_CONFIG) signoff/$(1).limits.toml $$($(1)_INPUTS),$$(SIGNOFF_VERSION))
 
 $(BUILD)/$(1)/extraction/SS.spef: $(BUILD)/$(1)/extraction.key
 	@mkdir -p $(BUILD)/$(1)/logs
 	rm -rf $(BUILD)/$(1)/extraction
-	$$(SIGNOFF) run signoff/$(1).toml --only parasitics -j $(NUM_THREADS) --out $(BUILD)/$(1)/extraction_run \
+	$$(SIGNOFF) run $$($(1)_SIGNOFF_CONFIG) --only parasitics -j $(NUM_THREADS) --out $(BUILD)/$(1)/extraction_run \
 	  > $(BUILD)/$(1)/logs/7_extraction.log 2>&1 || { tail -5 $(BUILD)/$(1)/logs/7_extraction.log; exit 1; }
 	@mkdir -p $(BUILD)/$(1)/extraction
 	for corner in FF TT SS; do \
@@ -208,8 +211,11 @@ engine-hold-need: $(BUILD)/ssm_engine/6_final.odb
 tile-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
 	python3 checks/floorplan_check.py --block ssm_tile --def $(BUILD)/ssm_tile/3_place.def --setup flow/ssm_tile/setup.tcl
 
-engine-floorplan-check: $(BUILD)/ssm_engine/3_place.odb
-	python3 checks/floorplan_check.py --block ssm_engine --def $(BUILD)/ssm_engine/3_place.def \
+# The stage whose layout the top's check reads: the placement, or the final
+# layout of an ECO, which has no placement stage of its own
+ssm_engine_FLOORPLAN_STAGE ?= 3_place
+engine-floorplan-check: $(BUILD)/ssm_engine/$(ssm_engine_FLOORPLAN_STAGE).odb
+	python3 checks/floorplan_check.py --block ssm_engine --def $(BUILD)/ssm_engine/$(ssm_engine_FLOORPLAN_STAGE).def \
 	  --setup flow/ssm_engine/setup.tcl --lef $(BUILD)/ssm_tile/views/ssm_tile.lef
 
 case-floorplan-check: $(BUILD)/ssm_tile/3_place.odb
@@ -249,17 +255,20 @@ case-floorplan-channel: $(BUILD)/ssm_engine/3_place.odb
 	else \
 	  cat $(BUILD)/cases/floorplan/channel.log; echo "case-floorplan-channel: FAIL, the check failed for another reason"; exit 1; fi
 
-# Continuous integration: function at both levels, the tile through
-# placement with equivalence, early sign-off of both levels, own checks
+# Continuous integration: function at both levels and the patched bench of
+# release 1.4's ECO, the tile through placement with equivalence, early
+# sign-off of both levels, own checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
+CI_ECO_FUNCTION ?= lock,design,bench
 
 .PHONY: ci ci-function ci-tile ci-early ci-checks
 ci: ci-function ci-tile ci-early ci-checks
 	@echo "ci: all steps passed"
 
-ci-function:
+ci-function: eco-sources
 	$(SIGNOFF) run signoff/ssm_engine.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/engine_function
 	$(SIGNOFF) run signoff/ssm_tile.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/tile_function
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/eco_function
 
 ci-tile: tile-place tile-equiv-place tile-floorplan-check case-floorplan-check case-floorplan-utilization
 
@@ -405,16 +414,20 @@ case-view-timing: ssm_tile-handoff
 	sed -f tests/cases/views/fast_as_slow.sed $(HANDOFF)/ssm_tile/ssm_tile_FF.lib > $(VIEW_BUILD)/cases/ssm_tile_SS.lib
 	$(call view_case,view_timing,FAIL SS feed input setup,$(call view_timing,ssm_tile,,,SS=$(VIEW_BUILD)/cases/ssm_tile_SS.lib))
 
-# Every level from this checkout to GDS, its whole sign-off run, then the
-# project's own checks, flat timing and the flat analyses among them, on
-# sign-off's layouts; outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the release bars.
+# Every level from this checkout to GDS, release 1.3's top and the ECO on it
+# that gives release 1.4, the whole sign-off run of the tile, of release
+# 1.3's top and of the ECO, then the project's own checks: the tile's on its
+# layout, the top's (flat timing and the flat analyses among them) on the
+# ECO layout; outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the
+# release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: handoff
+signoff: ssm_tile-handoff ssm_engine-final
 	@status=0; \
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
-	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
-	  bench-own bench-cases handoff-check view-cases flat-analyses check-cases-flat || status=1; \
+	$(MAKE) engine-eco-signoff || status=1; \
+	$(MAKE) -k tile-floorplan-check tile-slvt-final tile-equiv-final tile-scan-shift check-cases case-floorplan-check \
+	  case-floorplan-utilization case-floorplan-channel case-scan-shift || status=1; \
+	$(MAKE) engine-eco-checks || status=1; \
 	exit $$status

@@ -314,7 +314,7 @@ $(addprefix bench-own-,$(BENCH_OWN_RUNS)): bench-own-%:
 
 # Bad designs: each patch of tests/cases/bench, a surviving mutant, applied to a copy of rtl/, and the run that
 # must catch it, which must pass on the design and fail on the copy with the given line
-BENCH_CASES := cfg_sync_stage1_unreset tile_clock_always tile_reset_inverted tile_reset_stuck
+BENCH_CASES := cfg_sync_stage1_unreset tile_clock_always tile_reset_inverted tile_reset_stuck $(BENCH_EXTRA_CASES)
 
 bench_case_args_cfg_sync_stage1_unreset := +test=handshake_sweep
 bench_case_says_cfg_sync_stage1_unreset := configuration reset: cfg_ack rose at edge 5, outside 6 to 11

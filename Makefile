@@ -62,6 +62,10 @@ define block_rules
 $(1)_ENV := BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) FLOW_SDC=$$($(1)_FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) \
   ROUTED_STAGE=$(if $($(1)_ROUTE_ECO),5_2_route_eco,5_route)
 
+# A level whose layout is given (an ECO's start, or release 1.3's tile under
+# the ECO's build folder) has no rules for its stages, or for its views where
+# those are given too, so that no make below can build them again
+ifeq ($$($(1)_LAYOUT_GIVEN),)
 $(BUILD)/$(1)/1_synth.key: $$($(1)_DEPENDS) FORCE
 	$$(call write_key,$$($(1)_RTL) $$($(1)_FLOW_SDC) $(SYNTH_SCRIPTS) flow/common/platform.tcl flow/$(1)/setup.tcl $$($(1)_INPUTS),$(SYNTH_VERSION) $$($(1)_RTL))
 
@@ -79,6 +83,7 @@ $(call pnr_stage,$(1),6_final,final,$(if $($(1)_ROUTE_ECO),5_2_route_eco.odb,5_r
 
 # Timing ECO on the routed database, run when sign-off still finds violations
 $(call pnr_stage,$(1),7_eco,eco,6_final.odb)
+endif
 
 # Sign-off's extraction of the final layout, for each corner, from which the
 # views and the hand-off parasitics are written. The layout flow's extractor
@@ -88,6 +93,7 @@ $(call pnr_stage,$(1),7_eco,eco,6_final.odb)
 # layout gives the same files.
 $(1)_SIGNOFF_CONFIG ?= signoff/$(1).toml
 
+ifeq ($$($(1)_VIEWS_GIVEN),)
 $(BUILD)/$(1)/extraction.key: $(BUILD)/$(1)/6_final.odb FORCE
 	$$(call write_key,$(BUILD)/$(1)/6_final.def $$($(1)_SIGNOFF_CONFIG) signoff/$(1).limits.toml $$($(1)_INPUTS),$$(SIGNOFF_VERSION))
 
@@ -150,6 +156,7 @@ $(BUILD)/handoff/$(1)/$(1).lef: $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/hando
 	cp $(BUILD)/$(1)/handoff/* $(BUILD)/$(1)/views/* $(BUILD)/handoff/$(1)/
 	cp $(BUILD)/$(1)/extraction/SS.spef $(BUILD)/handoff/$(1)/$(1).spef
 	@echo "handoff: $(1) in $(BUILD)/handoff/$(1)"
+endif
 
 $(1)-handoff: $(1)-final $(BUILD)/handoff/$(1)/$(1).lef
 

@@ -59,23 +59,24 @@ $(ECO_DIR)/eco_cones.data: $(ECO_DIR)/cones.key
 	  | tee $(ECO_DIR)/logs/eco_cones.log | grep '^eco:'
 	@test -s $@
 
-engine-eco-cones: $(ECO_DIR)/eco_cones.data
+$(ECO_DIR)/estimate.txt: $(ECO_DIR)/eco_cones.data $(ECO_CONFIG)
 	@cells=$$(sed -n 's/^eco: [0-9]* registers and \([0-9]*\) gates.*/\1/p' $(ECO_DIR)/logs/eco_cones.log); \
-	registers=$$(sed -n 's/^eco: \([0-9]*\) registers and.*/\1/p' $(ECO_DIR)/logs/eco_cones.log); \
 	new=$$(grep -c '^eco: register .* (new)' $(ECO_DIR)/logs/eco_cones.log); \
-	test -n "$$cells" && test -n "$$registers" || { echo "eco: cannot read the cones' counts"; exit 1; }; \
+	test -n "$$cells" || { echo "eco: cannot read the cones' gate count"; exit 1; }; \
 	estimate=$$(( (($$cells + $$new) * 11 + 9) / 10 )); \
 	echo "eco: estimate $$estimate cells added ($$cells gates and $$new new registers, and one in ten for repair), goal $(ECO_CELLS_GOAL)"; \
-	test "$$estimate" -eq "$(ECO_CELLS_GOAL)" || { echo "eco: the goal in $(ECO_CONFIG) is not the estimate"; exit 1; }
+	test "$$estimate" -eq "$(ECO_CELLS_GOAL)" || { echo "eco: the goal in $(ECO_CONFIG) is not the estimate"; exit 1; }; \
+	echo $$estimate > $@
+
+engine-eco-cones: $(ECO_DIR)/estimate.txt
 
 # The ECO on release 1.3's final database, which must be release 1.3's
-$(ECO_DIR)/6_final.key: $(ECO_START).odb $(ECO_DIR)/eco_cones.data FORCE
+$(ECO_DIR)/6_final.key: $(ECO_START).odb $(ECO_DIR)/estimate.txt FORCE
 	$(call write_key,$(ECO_START).def $(ECO_START).spef $(ECO_DIR)/eco_cones.data flow/ssm_engine/eco_function.tcl \
 	  flow/ssm_engine/eco_settings.tcl flow/ssm_engine/figures.tcl flow/ssm_engine/token_registers.tcl $(COMMON_TCL) \
 	  flow/ssm_engine/setup.tcl $(ssm_engine_SDC) $(PNR_HOOKS) $(ssm_engine_INPUTS),$(PNR_VERSION))
 
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.key
-	@$(MAKE) --no-print-directory engine-eco-cones
 	echo "$(ECO_START_SHA256)  $(ECO_START).def" | sha256sum --check --quiet \
 	  || { echo "eco: $(ECO_START).def is not release 1.3's final top layout"; exit 1; }
 	$(ECO_ENV) ECO_START=$(ECO_START) ECO_CONES=$(ECO_DIR)/eco_cones.data $(PNR) flow/ssm_engine/eco_function.tcl 2>&1 \
@@ -84,17 +85,34 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.key
 engine-eco-function: $(ECO_DIR)/6_final.odb
 
 # Every other target of the ECO layout is made in the ECO's build folder,
-# where the level's rules find its database as the final one. Release 1.3's
-# layouts are held old there, so that nothing of them is built again.
-ECO_OLD := $(foreach stage,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_1_global_route.odb 5_route.odb 5_2_route_eco.odb 6_final.odb,-o $(ECO_DIR)/$(stage)) \
-  $(foreach file,1_synth.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_final.odb 6_final.gds views/ssm_tile.lef \
-    extraction/SS.spef handoff/ssm_tile.v handoff/ssm_tile.gds,-o $(ECO_BUILD)/ssm_tile/$(file)) \
-  -o $(ECO_BUILD)/handoff/ssm_tile/ssm_tile.lef
+# where the level's rules find its database as the final one. There the
+# top's layout and the tile's layout and views are given, so that no rule,
+# in that make or any below it, builds release 1.3's stages again.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) ssm_engine_RTL="$(ECO_RTL)" \
+  ssm_engine_LAYOUT_GIVEN=1 ssm_tile_LAYOUT_GIVEN=1 ssm_tile_VIEWS_GIVEN=1 \
   ssm_engine_SIGNOFF_CONFIG=$(ECO_CONFIG) ssm_engine_FLOORPLAN_STAGE=6_final HANDOFF_BLOCKS=ssm_engine \
   BENCH_ROOT=$(ECO_BUILD) BENCH_TB_ROOT=$(ECO_BUILD) \
   RESET_X_ENGINE_RTL="$(filter $(ECO_BUILD)/rtl/engine/%,$(ECO_RTL)) $(sort $(wildcard models/*.sv))" \
-  FLAT_TILE_DIR=$(BUILD)/signoff/ssm_tile $(ECO_OLD)
+  FLAT_TILE_DIR=$(BUILD)/signoff/ssm_tile BENCH_EXTRA_CASES="$(ECO_BENCH_CASES)"
+
+# Mutants of the new logic, each in tests/cases/bench, and the patched
+# bench's run that must catch it with the line given
+ECO_BENCH_CASES := decay_limit_1021 decay_any_beat decay_error_unreset decay_clear_stuck decay_clear_bit1 \
+  decay_clear_wins decay_late_stage
+bench_case_args_decay_limit_1021 := +test=extremes
+bench_case_says_decay_limit_1021 := STATUS bit 2 read 0, the model gives 1 after one decay of 1021 among decays of 1020
+bench_case_args_decay_any_beat := +test=extremes
+bench_case_says_decay_any_beat := STATUS bit 2 read 1, the model gives 0 after beats whose decays are all 1020 or below
+bench_case_args_decay_error_unreset := +test=registers
+bench_case_says_decay_error_unreset := cfg_rdata unknown while cfg_ack is high
+bench_case_args_decay_clear_stuck := +test=registers
+bench_case_says_decay_clear_stuck := STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data
+bench_case_args_decay_clear_bit1 := +test=registers
+bench_case_says_decay_clear_bit1 := STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data
+bench_case_args_decay_clear_wins := -D RTL_CHECKS +test=handshake_sweep
+bench_case_says_decay_clear_wins := decay_edges: decay_error is 0 two edges after a beat above the range, inside a clearing write
+bench_case_args_decay_late_stage := -D RTL_CHECKS +test=registers
+bench_case_says_decay_late_stage := decay_edges: decay_error is 0 two edges after a beat above the range
 
 engine-eco-final: $(ECO_DIR)/6_final.odb $(ECO_BUILD)/links.stamp
 	$(ECO_MAKE) $(ECO_DIR)/6_final.gds

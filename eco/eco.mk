@@ -109,10 +109,10 @@ bench_case_args_decay_clear_stuck := +test=registers
 bench_case_says_decay_clear_stuck := STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data
 bench_case_args_decay_clear_bit1 := +test=registers
 bench_case_says_decay_clear_bit1 := STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data
-bench_case_args_decay_clear_wins := -D RTL_CHECKS +test=handshake_sweep
-bench_case_says_decay_clear_wins := decay_edges: decay_error is 0 two edges after a beat above the range, inside a clearing write
-bench_case_args_decay_late_stage := -D RTL_CHECKS +test=registers
-bench_case_says_decay_late_stage := decay_edges: decay_error is 0 two edges after a beat above the range
+bench_case_args_decay_clear_wins := +test=handshake_sweep
+bench_case_says_decay_clear_wins := STATUS bit 2 read 0 after a clearing write met by a beat above the range taken at clk edge A-2
+bench_case_args_decay_late_stage := +test=handshake_sweep
+bench_case_says_decay_late_stage := STATUS bit 2 read 0 with a beat above the range taken at clk edge A-3
 
 engine-eco-final: $(ECO_DIR)/6_final.odb $(ECO_BUILD)/links.stamp
 	$(ECO_MAKE) $(ECO_DIR)/6_final.gds

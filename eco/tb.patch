@@ -488,7 +488,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -2568,6 +2899,155 @@
+@@ -2568,6 +2899,285 @@
      cfg_busy = 1'b0;
    endtask
  
@@ -641,20 +641,151 @@
 +    drain();
 +  endtask
 +
++  // STATUS bit 2 against one beat above the range at each clk edge from A-6 to A+2, where A is the access edge of a
++  // read or a clearing write. This relies on the interface's rule for simulation without timing, in which A is
++  // always the third clk edge after the cfg_clk edge that first samples cfg_req high. With timing, the first stage
++  // of the request's synchronizer may settle late and move A one edge later.
++  localparam int ACCESS_EDGE = 3;
++  localparam int EDGE_SWEEP_FIRST = -6;
++  localparam int EDGE_SWEEP_LAST = 2;
++
++  bit access_request_before = 1'b0;
++  int access_edges_left = 0;
++  real access_sample_phase = 0.0;
++  real access_edge_time = -1.0;
++  real access_edge_planned = -1.0;
++  bit edge_beat_armed = 1'b0;
++  int edge_beat_offset = 0;
++
++  // Access edge of each request, counted at the ports
++  always @(posedge cfg_clk) begin
++    if (cfg_req && !access_request_before) begin
++      access_edges_left = ACCESS_EDGE;
++      access_sample_phase = ($realtime - clk_rise_time) / clk_period;
++    end
++    access_request_before = cfg_req;
++  end
++
++  always @(posedge clk) begin
++    if (access_edges_left > 0) begin
++      access_edges_left--;
++      if (access_edges_left == 0)
++        access_edge_time = $realtime;
++    end
++  end
++
++  // Release the held beat for the armed edge of the next request. The edge is planned from the clock periods and
++  // phases, because the earliest beats go before cfg_clk samples the request.
++  always @(posedge cfg_req) begin
++    real sample_edge;
++    real release_time;
++    if (edge_beat_armed) begin
++      edge_beat_armed = 1'b0;
++      sample_edge = cfg_phase + cfg_period * $ceil(($realtime - cfg_phase) / cfg_period);
++      access_edge_planned = clk_rise_time
++                            + clk_period * ($ceil((sample_edge - clk_rise_time) / clk_period) + ACCESS_EDGE - 1);
++      release_time = access_edge_planned + (edge_beat_offset - 0.9) * clk_period;
++      if (release_time < $realtime) begin
++        fail($sformatf("bench: the beat for clk edge %0d from the access edge is due before cfg_req rose",
++                       edge_beat_offset));
++      end else begin
++        #(release_time - $realtime);
++        hold_at_beat = block_beats + 1;
++      end
++    end
++  end
++
++  function automatic string access_edge_name(int offset);
++    if (offset == 0)
++      return "A";
++    return $sformatf("A%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
++  endfunction
++
++  task automatic decay_access_edge_sweep();
++    int value;
++    bit done;
++    int offset;
++    bit write_test;
++    bit write;
++    bit expected_set;
++    int measured;
++    real access_at;
++    longint beats_before;
++    string reads_seen;
++    string writes_seen;
++
++    note("handshake sweep: STATUS read and clearing write against one beat above the range at clk edges A-6 to A+2 of the access");
++    quiet_stream();
++    custom_beats.delete();
++    queue_decay_beats(2 * model.block_len, 2 * model.block_len, MAX_DECAY + 1);
++    data_mode = DATA_QUEUE;
++    hold_at_beat = 0;
++    send(1);
++    ticks(4);
++
++    // Clear bit 2, then read it or clear it again with the beat at its edge, and read it back after a write
++    reads_seen = "";
++    writes_seen = "";
++    for (int step = 0; step < 2 * (EDGE_SWEEP_LAST - EDGE_SWEEP_FIRST + 1); step++) begin
++      offset = EDGE_SWEEP_FIRST + step / 2;
++      write_test = step % 2 == 1;
++      decay_note = $sformatf("with a beat above the range at clk edge %s of a %s", access_edge_name(offset),
++                             write_test ? "clearing write" : "read");
++      for (int access = 0; access < (write_test ? 3 : 2); access++) begin
++        write = access == 0 || (access == 1 && write_test);
++        if (access == 1) begin
++          edge_beat_offset = offset;
++          edge_beat_armed = 1'b1;
++          beats_before = beats_total;
++        end
++        cfg_access(write, ADDR_STATUS, write ? 4 : 0, 1'b1, value, done);
++        if (!done)
++          fail("bench: a STATUS access of the access edge sweep was abandoned");
++        if (access == 1)
++          access_at = access_edge_time;
++      end
++
++      // Check the planned edges against those seen, then the bit against the edge the beat was taken at
++      measured = int'((decay_beat_time - access_at) / clk_period);
++      if (beats_total != beats_before + 1 || access_at < access_edge_planned - 0.01
++          || access_at > access_edge_planned + 0.01 || measured != offset
++          || access_sample_phase < 0.05 || access_sample_phase > 0.95)
++        fail($sformatf("bench: beat for clk edge %s taken at %0.3f ns, access edge %0.3f ns (planned %0.3f ns), %0d beats, cfg_clk %0.2f clk cycles after clk",
++                       access_edge_name(offset), decay_beat_time, access_at, access_edge_planned,
++                       beats_total - beats_before, access_sample_phase));
++      expected_set = write_test ? measured >= -2 : measured <= -3;
++      if (value[2] != expected_set)
++        fail($sformatf("STATUS bit 2 read %0d %s taken at clk edge %s, A the access edge of the %s, expected %0d",
++                       value[2], write_test ? "after a clearing write met by a beat above the range"
++                                            : "with a beat above the range", access_edge_name(measured),
++                       write_test ? "write" : "read", expected_set));
++      if (write_test)
++        writes_seen = {writes_seen, value[2] ? "1" : "0"};
++      else
++        reads_seen = {reads_seen, value[2] ? "1" : "0"};
++    end
++    note($sformatf("handshake sweep: STATUS bit 2 for beats at A-6 to A+2 read as %s, after a clearing write %s",
++                   reads_seen, writes_seen));
++    decay_note = "";
++    hold_at_beat = -1;
++    drain();
++  endtask
++
    task automatic test_handshake_sweep();
      note("handshake sweep: requests first sampled at cfg_clk edges 1 to 4 after a configuration reset");
      for (int first_edge = 1; first_edge <= PORT_TAKE_EDGE + 1; first_edge++) begin
-@@ -2593,6 +3073,9 @@
+@@ -2593,6 +3203,10 @@
      for (int offset = 0; offset < 14; offset += 3)
        handshake_with_reset(1'b1, 1'b0, offset, 1'b0);
  
 +    decay_flag_resets();
 +    decay_clear_sweep();
++    decay_access_edge_sweep();
 +
      // Traffic still right afterwards
      reg_write(ADDR_BLOCK_LEN, 8);
      quiet_stream();
-@@ -2874,6 +3357,76 @@
+@@ -2874,6 +3488,76 @@
        $display("idle_clock: tile %0d edges in gaps %0d of %0d idle cycles", lane, tile_idle_edges[lane],
                 tile_idle_cycles[lane]);
    endfunction

@@ -3,6 +3,16 @@ Integration notes
 
 This page is for the chip team that places the engine. The engine is delivered as one hardened block, ``ssm_engine``, which contains eight copies of the hardened tile ``ssm_tile`` and 11 SRAMs. The port behaviour is given in the interface document and the design in the specification.
 
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS bit 2, the decay range error, as a functional ECO on release 1.3's routed engine (interface, Decay range error; specification, Functional ECO). For you it changes the following:
+
+* STATUS (address 4) reads bit 2 as the decay range error, and a write with bit 2 set clears it. Software that wrote 1s to STATUS's unused bits now also clears this bit.
+* The engine's views are those of the ECO layout: ``make signoff`` writes them to ``build/eco/handoff/ssm_engine/``. The LEF is the same as release 1.3's, pins and obstructions alike, so a floorplan made with release 1.3's abstract stands. The GDS, netlists, timing models, SPEF and constraints are new.
+* The tile and its views are release 1.3's, unchanged.
+* Two scan chains are one flip-flop longer (Scan).
+
 Views
 -----
 
@@ -186,7 +196,7 @@ The engine has full scan with 32 chains between ``scan_in[k]`` and ``scan_out[k]
    * - ``scan_in[31]``, ``scan_out[31]``
      - column 3's chains 6 and 7 in both tiles, and none of the top's flip-flops
 
-Each tile has eight chains of 201 or 202 flip-flops, so the chains are 42 flip-flops on port 16, 633 or so on the others and 808 on port 31. The scan shift simulations (``make tile-scan-shift``, ``make engine-scan-shift``) list the length and polarity of every chain.
+Each tile has eight chains of 201 or 202 flip-flops, so the chains are 42 flip-flops on port 16, 633 or so on the others and 808 on port 31. The scan shift simulations (``make tile-scan-shift``, ``make engine-scan-shift``) list the length and polarity of every chain. Release 1.4's ECO put its two new flip-flops on two of the top's chains: ``u_token_feeder.decay_high`` on port 23, which grew from 633 to 634 flip-flops and now does not invert, and ``u_register_file.decay_error`` on port 27, which grew from 631 to 632 and now does not invert either. Every other chain is as in release 1.3, so test patterns of release 1.3 must be generated again for those two ports.
 
 Power
 -----

@@ -92,6 +92,57 @@ Flat timing (``make flat-timing``) times the top with both levels' routed netlis
 
 The flat analyses (``make flat-analyses``) build a flat layout of both levels' final layouts and check it against both, extract it with coupling, time it with cross-level coupling counted twice for setup and not at all for hold, bound every cross-level glitch against the bar that ``make glitch-bar`` derives from the kit's cells, and solve the flat supply drop with each tile copy's share (specification, Flat analyses). They read the output of both whole sign-off runs and run under ``make signoff``. ``make check-cases-flat`` runs their 16 bad inputs: a tile copy moved by one track, a DEF with an unknown cell, a tile net whose wire differs from its level's, a view whose names the database lacks, a carry-loop false path and the carry loop's coupling raised twentyfold, a model file without the RVT cards, eight glitch inputs (a net over the bar, a net over it only by the coupling beyond the tile's own, no bar, a missing, truncated or unparsable SPEF, a coupling to an unknown node, a load pin without Liberty capacitance), and a tile copy without the top's vias onto its straps. Each fails as it must (run F1).
 
+Release 1.4's bench
+-------------------
+
+Release 1.4 keeps release 1.3's bench, which is locked, and patches a copy of it (``eco/tb.patch``), written from the interface's section on the decay range error by a writer who did not write the flag's RTL. The model gains the flag's rules once: a transferred beat with a decay above 1020 sets it, a write to STATUS with bit 2 set clears it, a compute reset clears it and a configuration reset does not. The bench feeds every transferred beat to the model and judges every STATUS read against it: set if the model had it set when ``cfg_req`` rose, either value if only beats between the rise of ``cfg_req`` and the rise of ``cfg_ack`` set it, and not yet set by beats after ``cfg_ack``. The list keeps its twelve runs, and three of them gain the flag's tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tests of STATUS bit 2
+   * - ``test=registers``
+     - each of the 32 decay fields alone at 1021, 1022 or 1023, cleared and read; a clear with the last bad beat still on ``tok_data``; every register read with the flag set; writes that must leave it set (STATUS with bit 2 clear, bit 2 written to every other address, a read with ``cfg_wdata`` of 4); bits 1 and 2 each cleared alone and both together; a compute reset
+   * - ``test=extremes``
+     - decays of 1020 and below never set it (1020 with its neighbours, 1023 with one of bits 9 to 2 clear, 0); 1021, 1022 and 1023 alone among 1020s and two bad fields in one beat set it; a bad beat offered but not taken, and left on ``tok_data`` with ``tok_valid`` low, leaves it clear; random traffic with a bad decay in 3% of beats and stalls on both streams, with reads and clears alongside and results bit-exact with the model
+   * - ``test=handshake_sweep``
+     - a STATUS read in the first ``cfg_clk`` cycle after each reset (compute reset in mid-traffic reads 0, configuration reset alone still reads set, both read 0); a clearing write swept over one bad beat at each ``clk`` edge from 6 before the request to 34 after it, cleared for beats before ``cfg_req`` and set again for beats after ``cfg_ack``; and a sweep at the access edge A, which the bench takes as the interface gives it for simulation (the third ``clk`` edge after the ``cfg_clk`` edge that first samples ``cfg_req``): a read shows a beat at edge n exactly when n is at most A-3, and a clearing write leaves bit 2 set exactly when n is at least A-2, for n from A-6 to A+2
+
+Every other run checks bit 2 as 0 on its STATUS reads, and ``test=workload`` still prints ``FIGURE updates_per_cycle 32.000``. Under ``RTL_CHECKS`` (``make bench-own``) the bench also checks the flag's edges inside the RTL: set at n+2 after a beat at edge n, set winning over a clear at the same edge, zero in reset, and cleared only inside a clearing write. The twelve runs take about 0.75 s in Verilator against 0.6 s before. On release 1.3's RTL the patched bench fails ``test=registers``, ``test=extremes`` and ``test=handshake_sweep``.
+
+``make bench-cases`` on the ECO's build adds seven mutants of the flag's logic (``tests/cases/bench/decay_*.patch``), each of which its run must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Run
+     - Line of the failure
+   * - ``decay_limit_1021``
+     - ``test=extremes``
+     - ``STATUS bit 2 read 0, the model gives 1 after one decay of 1021 among decays of 1020``
+   * - ``decay_any_beat`` (no ``write_valid``)
+     - ``test=extremes``
+     - ``STATUS bit 2 read 1, the model gives 0 after beats whose decays are all 1020 or below``
+   * - ``decay_error_unreset``
+     - ``test=registers``
+     - ``cfg_rdata unknown while cfg_ack is high``
+   * - ``decay_clear_stuck``
+     - ``test=registers``
+     - ``STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data``
+   * - ``decay_clear_bit1`` (cleared by bit 1)
+     - ``test=registers``
+     - as ``decay_clear_stuck``
+   * - ``decay_clear_wins``
+     - ``test=handshake_sweep``
+     - ``STATUS bit 2 read 0 after a clearing write met by a beat above the range taken at clk edge A-2``
+   * - ``decay_late_stage`` (set at n+3)
+     - ``test=handshake_sweep``
+     - ``STATUS bit 2 read 0 with a beat above the range taken at clk edge A-3``
+
+The last two passed every run of the first patched bench, because at the ports their beats fall between the rise of ``cfg_req`` and the rise of ``cfg_ack``, where the port-level rule accepts either outcome, and only the check under ``RTL_CHECKS`` caught them. The interface now gives the access edge, and the sweep at it catches both in the sign-off list. With timing, the synchronizer may take the fourth edge, so the sweep holds for simulation without timing only, which is how the sign-off command runs the bench on RTL and netlists. The sign-off draw of run E42 took no mutant in the flag's logic, and caught 30 of 30 and 20 of 20.
+
 Surviving mutants and known weaknesses
 --------------------------------------
 

@@ -33,6 +33,8 @@ FLAT_DROP_SHARE_LIMIT_PCT ?= 1
 
 # $(1) layout (flat or top), $(2) output folder, $(3) more settings
 flat_drop = timeout $(FLAT_DROP_TIMEOUT) env FLAT_DROP_LAYOUT=$(1) FLAT_DROP_OUT=$(2) FLAT_DB=$(FLAT_DROP_DB) \
+  FLAT_DROP_ENGINE_DIR=$(BUILD)/signoff/ssm_engine FLAT_DROP_TILE_DIR=$(BUILD)/signoff/ssm_tile \
+  FLAT_DROP_TOP_DEF=$(BUILD)/ssm_engine/6_final.def \
   FLAT_DROP_LIMIT_PCT=$(FLAT_DROP_LIMIT_PCT) FLAT_DROP_SHARE_LIMIT_PCT=$(FLAT_DROP_SHARE_LIMIT_PCT) $(3) \
   $(PNR) checks/flat_drop.tcl
 

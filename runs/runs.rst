@@ -754,3 +754,36 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2, 26,597 cells
      - release-5.rst
+   * - F1b
+     - flat (T10 in E41)
+     - 251fa0c
+     - crosstalk timing of release 1.3's layouts again, with each capture clock's shift between the setup and hold scenes added to its uncertainty (at most 2.64 ps) and flat timing's port reference in every scene; every session passes
+     - +24.1 (flat, cross-level coupling twice)
+     - 0
+     - +4.1 (flat, cross-level coupling none)
+     - not run
+     - not run
+     - 61,069 um2, 222,522 instances flat
+     - eco-01.rst
+   * - E42
+     - ssm_engine
+     - 0e749a5
+     - release 1.4's functional ECO on E41: STATUS bit 2, 123 cells added, 2 removed, none moved, 480 nets routed again and 3 start nets buffered; whole sign-off run of ``ssm_engine_eco`` SIGNOFF PASS with frozen and goals passing, every own check passes on the ECO layout
+     - +125.6 (sign-off)
+     - 0
+     - +7.1 (sign-off)
+     - 0
+     - 0
+     - 61,069 um2, 26,718 cells
+     - eco-01.rst
+   * - F2
+     - flat (T10 in E42)
+     - 9070a2c
+     - flat analyses of release 1.4's layouts: flat layout checked, flat timing +28.5 ps setup and +3.5 ps hold, crosstalk timing +24.1 ps and +2.0 ps, glitch bound 7.4% of VDD, flat drop 1.569% VDD and 1.493% VSS, copy share at most 0.333%
+     - +24.1 (flat, cross-level coupling twice)
+     - 0
+     - +2.0 (flat, cross-level coupling none)
+     - not run
+     - not run
+     - 61,069 um2, 222,651 instances flat
+     - eco-01.rst

@@ -241,22 +241,22 @@ The plan was reviewed by reading before any design work, against the requirement
      - The routed top has no free site: every site holds a start cell or fill. With every start cell locked, legalization of the new cells fails, and the plan neither takes the fill out nor puts it back.
      - high
      - The stage takes the fill out first and puts it back after routing. Sign-off's frozen placement and its cell counts leave fill out.
-     - run E42: 119 cells legalized with every start cell locked, frozen placement passes with cells_moved 0, and the DRC and LVS decks pass on the refilled layout
+     - run E42: 123 cells legalized with every start cell locked, frozen placement passes with cells_moved 0, and sign-off's DRC and LVS pass on the refilled layout
    * - D2
      - A new pin on a net removes and routes the whole net again: the two clock leaves and the 320 decay nets of ``write_data``, whose hold at the SRAMs and at the token registers the plan claimed could only improve.
      - high
      - The specification now says that those nets are routed again and that sign-off judges their hold on the ECO layout. The run record compares the SRAM write and token input hold before and after.
-     - sign-off slack of ``ssm_engine_eco`` at FF, flat timing and flat crosstalk timing on the ECO layout (record eco-01)
+     - sign-off slack of ``ssm_engine_eco`` at FF (+7.07 ps, as E41), the token registers' and SRAM inputs' hold on both layouts (+6.71 to +6.63 ps and +8.99 to +9.17 ps), flat timing and flat crosstalk timing on the ECO layout (run F2)
    * - D3
      - The cells_added goal was the cones' synthesized cells alone, so one repair buffer, and perhaps the two new registers, would fail it.
      - high
      - The estimate is the cones' gates and new registers before matching, plus one in ten for repair (154), which make checks against the goal before the stage runs.
-     - ``make engine-eco-cones``, sign-off goals of ``ssm_engine_eco`` (119 cells added in E42)
+     - ``make engine-eco-cones``, sign-off goals of ``ssm_engine_eco`` (123 cells added in E42)
    * - D4
      - The hold need of the path from ``decay_high`` to ``decay_error`` was given as the clock step's 20 to 42 ps window on the placement, while sign-off reads the token lead up to 13 ps higher, and the path named the comparisons, which lie before ``decay_high``.
      - medium
      - The path and its need are stated as the token lead up to sign-off's 62.5 ps bound plus the register tree's lag.
-     - sign-off hold of ``ssm_engine_eco`` (record eco-01)
+     - sign-off hold of ``ssm_engine_eco``: the path has +43.0 ps at FF (record eco-01)
    * - D5
      - The flag's section said the token branch leads the SRAMs, where the clock tree section has the SRAMs leading the token branch.
      - medium
@@ -266,12 +266,12 @@ The plan was reviewed by reading before any design work, against the requirement
      - Placing each cell at the mean of its neighbours is undefined for the OR tree's inner gates and pulls ``decay_high`` out of the feed strip toward ``decay_error``.
      - medium
      - Each new register is placed first at the mean of the start cells that its own cone reads, and the gates follow over rounds that start from the registers.
-     - run E42: ``decay_high`` on a token leaf and stitched ahead of a token register, ``decay_error`` 7 um from its scan neighbour in the register file
+     - run E42: ``decay_high`` on a token leaf, stitched ahead of a token register 0.8 um away, and ``decay_error`` 0.3 um from its scan neighbour in the register file
    * - D7
      - A testbench at the ports cannot find the access edge, so a mutant where a clear beats a set, or where the flag takes one more stage, survives every run.
      - medium
      - The interface now gives the access edge as the third ``clk`` edge after the ``cfg_clk`` edge that takes the request (the fourth if the synchronizer settles late), so the bench can time a beat against it.
-     - bench runs of the patched bench, mutants of ``ssm_engine_eco``
+     - ``test=handshake_sweep`` of the patched bench, whose sweep at the access edge fails the two mutants (``make bench-cases`` on the ECO's build)
    * - D8
      - The start is release 1.3's top as make rebuilds it, which need not be the database that went to chip integration, and the frozen check compares with that same rebuild.
      - medium
@@ -281,7 +281,7 @@ The plan was reviewed by reading before any design work, against the requirement
      - No step updates the chain list that the integration notes give, so the chains that gain a flip-flop are one bit longer than the notes say.
      - medium
      - The integration notes give release 1.4's chain lengths from the scan shift simulation of the ECO layout.
-     - ``engine-scan-shift`` on the ECO layout, integration notes
+     - ``engine-scan-shift`` on the ECO layout (chains 23 and 27 of 634 and 632 flip-flops), integration notes
    * - D10
      - The nearest flip-flop of a clock branch can be a synchronizer stage, which is on no chain.
      - low

@@ -787,3 +787,14 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - not run
      - 61,069 um2, 222,651 instances flat
      - eco-01.rst
+   * - R6
+     - ssm_engine
+     - 9070a2c
+     - release 1.4: clean clone, ``make signoff`` with ``--release``, exit 0; the tile, release 1.3's top and the ECO give SIGNOFF PASS, frozen and goals passing, every own check and flat analysis passes on the ECO layout; layouts byte for byte those of T10, E41 and E42
+     - +125.6 (sign-off), +28.5 flat, +24.1 flat with cross-level coupling
+     - 0
+     - +7.1 (sign-off), +3.5 flat, +2.0 flat with cross-level coupling
+     - 0
+     - 0
+     - 61,069 um2, 26,718 cells
+     - release-6.rst

@@ -16,7 +16,6 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/scan_shift.mk
 include $(sort $(wildcard flow/*/block.mk))
-include eco/eco.mk
 
 BLOCKS := $(patsubst flow/%/block.mk,%,$(sort $(wildcard flow/*/block.mk)))
 # Scripts that every stage sources; the ECO, hand-off and view scripts are
@@ -62,9 +61,9 @@ define block_rules
 $(1)_ENV := BLOCK=$(1) BLOCK_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) FLOW_SDC=$$($(1)_FLOW_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_ECO_HOOKS=$(PNR_ECO_HOOKS) \
   ROUTED_STAGE=$(if $($(1)_ROUTE_ECO),5_2_route_eco,5_route)
 
-# A level whose layout is given (an ECO's start, or release 1.3's tile under
-# the ECO's build folder) has no rules for its stages, or for its views where
-# those are given too, so that no make below can build them again
+# A level whose layout is given (such as a functional ECO's start, in a
+# build folder of its own) has no rules for its stages, or for its views
+# where those are given too, so that no make below can build them again
 ifeq ($$($(1)_LAYOUT_GIVEN),)
 $(BUILD)/$(1)/1_synth.key: $$($(1)_DEPENDS) FORCE
 	$$(call write_key,$$($(1)_RTL) $$($(1)_FLOW_SDC) $(SYNTH_SCRIPTS) flow/common/platform.tcl flow/$(1)/setup.tcl $$($(1)_INPUTS),$(SYNTH_VERSION) $$($(1)_RTL))
@@ -262,20 +261,17 @@ case-floorplan-channel: $(BUILD)/ssm_engine/3_place.odb
 	else \
 	  cat $(BUILD)/cases/floorplan/channel.log; echo "case-floorplan-channel: FAIL, the check failed for another reason"; exit 1; fi
 
-# Continuous integration: function at both levels and the patched bench of
-# release 1.4's ECO, the tile through placement with equivalence, early
-# sign-off of both levels, own checks
+# Continuous integration: function at both levels, the tile through
+# placement with equivalence, early sign-off of both levels, own checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
-CI_ECO_FUNCTION ?= lock,design,bench
 
 .PHONY: ci ci-function ci-tile ci-early ci-checks
 ci: ci-function ci-tile ci-early ci-checks
 	@echo "ci: all steps passed"
 
-ci-function: eco-sources
+ci-function:
 	$(SIGNOFF) run signoff/ssm_engine.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/engine_function
 	$(SIGNOFF) run signoff/ssm_tile.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/tile_function
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/eco_function
 
 ci-tile: tile-place tile-equiv-place tile-floorplan-check case-floorplan-check case-floorplan-utilization
 
@@ -421,20 +417,16 @@ case-view-timing: ssm_tile-handoff
 	sed -f tests/cases/views/fast_as_slow.sed $(HANDOFF)/ssm_tile/ssm_tile_FF.lib > $(VIEW_BUILD)/cases/ssm_tile_SS.lib
 	$(call view_case,view_timing,FAIL SS feed input setup,$(call view_timing,ssm_tile,,,SS=$(VIEW_BUILD)/cases/ssm_tile_SS.lib))
 
-# Every level from this checkout to GDS, release 1.3's top and the ECO on it
-# that gives release 1.4, the whole sign-off run of the tile, of release
-# 1.3's top and of the ECO, then the project's own checks: the tile's on its
-# layout, the top's (flat timing and the flat analyses among them) on the
-# ECO layout; outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the
-# release bars.
+# Every level from this checkout to GDS, its whole sign-off run, then the
+# project's own checks, flat timing and the flat analyses among them, on
+# sign-off's layouts; outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: ssm_tile-handoff ssm_engine-final
+signoff: handoff
 	@status=0; \
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) engine-eco-signoff || status=1; \
-	$(MAKE) -k tile-floorplan-check tile-slvt-final tile-equiv-final tile-scan-shift check-cases case-floorplan-check \
-	  case-floorplan-utilization case-floorplan-channel case-scan-shift || status=1; \
-	$(MAKE) engine-eco-checks || status=1; \
+	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
+	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
+	  bench-own bench-cases handoff-check view-cases flat-analyses check-cases-flat || status=1; \
 	exit $$status

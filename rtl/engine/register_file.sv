@@ -17,6 +17,7 @@ module register_file
   // Block events
   input  logic                    block_start,
   input  logic                    block_done,
+  input  logic                    decay_high,
 
   // Block settings
   output logic                    enable,
@@ -63,6 +64,7 @@ module register_file
   logic [CHANNEL_W-1:0] chan_base;
   logic [CHANNEL_W:0]   chan_count;
   logic                 config_error;
+  logic                 decay_error;
   logic [15:0]          blocks;
   logic [3:0]           blocks_open;
   logic                 idle;
@@ -130,6 +132,22 @@ module register_file
     end
   end
 
+  // Hold a decay range error until a write to STATUS clears it. A beat that
+  // sets it in the cycle of the clearing write wins, so no error is lost.
+  logic decay_clear;
+
+  assign decay_clear = write & (access_addr == ADDR_STATUS) & access_wdata[2];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decay_error <= 1'b0;
+    end else if (decay_high) begin
+      decay_error <= 1'b1;
+    end else if (decay_clear) begin
+      decay_error <= 1'b0;
+    end
+  end
+
   // Count blocks in flight and completed
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -172,7 +190,7 @@ module register_file
       ADDR_BLOCK_LEN: read_value = REG_DATA_W'(block_len);
       ADDR_CHAN_BASE: read_value = REG_DATA_W'(chan_base);
       ADDR_CHAN_COUNT: read_value = REG_DATA_W'(chan_count);
-      ADDR_STATUS: read_value = REG_DATA_W'({config_error, idle});
+      ADDR_STATUS: read_value = REG_DATA_W'({decay_error, config_error, idle});
       ADDR_BLOCKS: read_value = blocks;
       default: read_value = '0;
     endcase

@@ -85,6 +85,7 @@ module ssm_engine
   logic                   clear_pending;
   logic                   block_start;
   logic                   block_done;
+  logic                   decay_high;
 
   register_port u_register_port (
     .cfg_clk        (cfg_clk),
@@ -115,6 +116,7 @@ module ssm_engine
     .read_hold    (read_hold),
     .block_start  (block_start),
     .block_done   (block_done),
+    .decay_high   (decay_high),
     .enable       (enable),
     .block_len    (block_len),
     .start_channel(start_channel),
@@ -149,6 +151,7 @@ module ssm_engine
     .write_last    (write_last),
     .write_beat    (write_beat),
     .write_data    (write_data),
+    .decay_high    (decay_high),
     .pass_last_beat(pass_last_beat),
     .pass_channel  (pass_channel),
     .pass_clear    (pass_clear)

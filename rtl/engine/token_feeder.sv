@@ -28,6 +28,9 @@ module token_feeder
   output logic [CHUNK_ADDR_W-1:0]           write_beat,
   output logic [TOK_W-1:0]                  write_data,
 
+  // Decay range check, one cycle behind the bank write stage
+  output logic                              decay_high,
+
   // Pass descriptors, one for each bank
   output logic [1:0][CHUNK_ADDR_W-1:0]      pass_last_beat,
   output logic [1:0][CHANNEL_W-1:0]         pass_channel,
@@ -104,6 +107,22 @@ module token_feeder
     write_beat <= fill_beat;
     write_last <= beat_last;
     write_data <= tok_data;
+  end
+
+  // Find a decay above the specified range in the registered beat
+  localparam int DECAY_LIMIT = 1020;
+  localparam int FIELDS = TOK_W / TOKEN_W;
+
+  logic [FIELDS-1:0] field_high;
+
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++) begin
+      field_high[field] = write_data[field*TOKEN_W +: DECAY_W] > DECAY_W'(DECAY_LIMIT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decay_high <= write_valid & (|field_high);
   end
 
 endmodule

@@ -314,7 +314,8 @@ $(addprefix bench-own-,$(BENCH_OWN_RUNS)): bench-own-%:
 
 # Bad designs: each patch of tests/cases/bench, a surviving mutant, applied to a copy of rtl/, and the run that
 # must catch it, which must pass on the design and fail on the copy with the given line
-BENCH_CASES := cfg_sync_stage1_unreset tile_clock_always tile_reset_inverted tile_reset_stuck $(BENCH_EXTRA_CASES)
+BENCH_CASES := cfg_sync_stage1_unreset tile_clock_always tile_reset_inverted tile_reset_stuck decay_limit_1021 decay_any_beat \
+  decay_error_unreset decay_clear_stuck decay_clear_bit1 decay_clear_wins decay_late_stage $(BENCH_EXTRA_CASES)
 
 bench_case_args_cfg_sync_stage1_unreset := +test=handshake_sweep
 bench_case_says_cfg_sync_stage1_unreset := configuration reset: cfg_ack rose at edge 5, outside 6 to 11
@@ -324,6 +325,20 @@ bench_case_args_tile_reset_inverted := -D RTL_CHECKS +test=gaps
 bench_case_says_tile_reset_inverted := idle_clock: tile 0 clocked while it holds no chunk and its reset is neither asserted nor pending
 bench_case_args_tile_reset_stuck := -D RTL_CHECKS +test=resets +seed=1
 bench_case_says_tile_reset_stuck := idle_clock: tile 0 not clocked while it holds a chunk or its reset is asserted or pending
+bench_case_args_decay_limit_1021 := +test=extremes
+bench_case_says_decay_limit_1021 := STATUS bit 2 read 0, the model gives 1 after one decay of 1021 among decays of 1020
+bench_case_args_decay_any_beat := +test=extremes
+bench_case_says_decay_any_beat := STATUS bit 2 read 1, the model gives 0 after beats whose decays are all 1020 or below
+bench_case_args_decay_error_unreset := +test=registers
+bench_case_says_decay_error_unreset := cfg_rdata unknown while cfg_ack is high
+bench_case_args_decay_clear_stuck := +test=registers
+bench_case_says_decay_clear_stuck := STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data
+bench_case_args_decay_clear_bit1 := +test=registers
+bench_case_says_decay_clear_bit1 := STATUS bit 2 read 1, the model gives 0 after a clear, with the last beat above the range still on tok_data
+bench_case_args_decay_clear_wins := +test=handshake_sweep
+bench_case_says_decay_clear_wins := STATUS bit 2 read 0 after a clearing write met by a beat above the range taken at clk edge A-2
+bench_case_args_decay_late_stage := +test=handshake_sweep
+bench_case_says_decay_late_stage := STATUS bit 2 read 0 with a beat above the range taken at clk edge A-3
 
 .PHONY: bench-cases $(addprefix bench-case-,$(BENCH_CASES))
 

@@ -2,6 +2,7 @@
 
 module sram_256x64 (
   input  logic             clk,
+  input  logic             reset_n,
   input  logic             read_en,
   input  logic             write_en,
   input  logic [7:0]       addr,
@@ -22,10 +23,16 @@ module sram_256x64 (
     .rd_out (read_data)
   );
 
-  // One access per cycle on a single port
+  // One access per cycle on a single port. Once the compute reset has been
+  // released, an unknown enable fails too: the macro would take it as an
+  // access that can corrupt a word. reset_n serves these checks alone.
   always_ff @(posedge clk) begin
     assert (!(read_en === 1'b1 && write_en === 1'b1))
       else $error("sram_256x64: read and write in one cycle");
+    if (reset_n === 1'b1) begin
+      assert (!$isunknown({read_en, write_en}))
+        else $error("sram_256x64: enable unknown after reset");
+    end
   end
 
 endmodule

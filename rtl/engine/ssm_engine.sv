@@ -226,6 +226,7 @@ module ssm_engine
   // Chunk buffers, bank A for pass 1 and bank B for pass 2
   sram_64x256 u_chunk_a0 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[0]),
     .write_en  (bank_write_en[0]),
     .addr      (bank_addr[0]),
@@ -235,6 +236,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_a1 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[0]),
     .write_en  (bank_write_en[0]),
     .addr      (bank_addr[0]),
@@ -244,6 +246,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_a2 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[0]),
     .write_en  (bank_write_en[0]),
     .addr      (bank_addr[0]),
@@ -253,6 +256,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_a3 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[0]),
     .write_en  (bank_write_en[0]),
     .addr      (bank_addr[0]),
@@ -262,6 +266,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_b0 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[1]),
     .write_en  (bank_write_en[1]),
     .addr      (bank_addr[1]),
@@ -271,6 +276,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_b1 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[1]),
     .write_en  (bank_write_en[1]),
     .addr      (bank_addr[1]),
@@ -280,6 +286,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_b2 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[1]),
     .write_en  (bank_write_en[1]),
     .addr      (bank_addr[1]),
@@ -289,6 +296,7 @@ module ssm_engine
 
   sram_64x256 u_chunk_b3 (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (bank_read_en[1]),
     .write_en  (bank_write_en[1]),
     .addr      (bank_addr[1]),
@@ -305,6 +313,7 @@ module ssm_engine
 
   sram_256x128 u_carry_lo (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (carry_read_gated),
     .write_en  (carry_write_gated),
     .addr      (carry_addr),
@@ -314,6 +323,7 @@ module ssm_engine
 
   sram_256x64 u_carry_hi (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (carry_read_gated),
     .write_en  (carry_write_gated),
     .addr      (carry_addr),
@@ -579,6 +589,7 @@ module ssm_engine
 
   sram_64x256 u_partial (
     .clk       (clk),
+    .reset_n   (reset_n),
     .read_en   (partial_read_gated),
     .write_en  (partial_write_gated),
     .addr      (partial_addr),

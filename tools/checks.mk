@@ -21,7 +21,7 @@ CHECKS_BUILD := $(BUILD)/checks
 
 .PHONY: checks tile-slvt tile-slvt-final engine-slvt-final tile-equiv tile-equiv-final tile-equiv-place engine-equiv-final reset-x reset-x-rtl tile-reset-x-netlist
 .PHONY: ssm_tile-view-equiv ssm_engine-view-equiv case-view-equiv
-.PHONY: check-cases case-slvt case-equiv case-reset-x checks-clean
+.PHONY: check-cases case-slvt case-equiv case-reset-x case-reset-x-sram checks-clean
 .PHONY: flat-timing port-clocks check-cases-layout case-flat-timing case-port-clocks
 
 checks: tile-slvt tile-equiv reset-x
@@ -215,9 +215,9 @@ endef
 # Run every case, then count them
 check-cases:
 	@mkdir -p $(CASES_BUILD) && rm -f $(CASES_BUILD)/*.result
-	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) case-slvt case-equiv case-reset-x
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) case-slvt case-equiv case-reset-x case-reset-x-sram
 	@passed=$$(cat $(CASES_BUILD)/*.result 2>/dev/null | grep -c pass); \
-	  echo "$$passed passed, $$((3 - passed)) failed"; test $$passed -eq 3
+	  echo "$$passed passed, $$((4 - passed)) failed"; test $$passed -eq 4
 
 case-slvt:
 	@mkdir -p $(CASES_BUILD)
@@ -236,6 +236,16 @@ case-reset-x:
 	rm -rf $(CASES_BUILD)/reset_x && mkdir -p $(CASES_BUILD)/reset_x && cp -r rtl models $(CASES_BUILD)/reset_x/
 	patch -s -p1 -d $(CASES_BUILD)/reset_x < tests/cases/reset_x/fifo_head_unreset.patch
 	$(call expect_failure,reset_x,1,reset_x: FAIL res_valid,cd $(CASES_BUILD)/reset_x && $(SIM_TOOL) sim --top reset_x_tb -G ENGINE=1 \
+	  --timescale 1ns/1ps $(RESET_X_COMMON) $(RESET_X_ENGINE_RTL) $(sort $(wildcard rtl/tile/*.sv)) \
+	  $(CURDIR)/tests/models/icg_model.sv $(CURDIR)/$(RESET_X_TB))
+
+# Engine RTL with the sequencer's reader state left out of reset, so that SRAM
+# enables stay unknown after reset
+case-reset-x-sram:
+	@mkdir -p $(CASES_BUILD)
+	rm -rf $(CASES_BUILD)/reset_x_sram && mkdir -p $(CASES_BUILD)/reset_x_sram && cp -r rtl models $(CASES_BUILD)/reset_x_sram/
+	patch -s -p1 -d $(CASES_BUILD)/reset_x_sram < tests/cases/reset_x/sram_enable_unreset.patch
+	$(call expect_failure,reset_x_sram,1,enable unknown after reset,cd $(CASES_BUILD)/reset_x_sram && $(SIM_TOOL) sim --top reset_x_tb -G ENGINE=1 \
 	  --timescale 1ns/1ps $(RESET_X_COMMON) $(RESET_X_ENGINE_RTL) $(sort $(wildcard rtl/tile/*.sv)) \
 	  $(CURDIR)/tests/models/icg_model.sv $(CURDIR)/$(RESET_X_TB))
 

@@ -19,8 +19,8 @@ module register_file
   input  logic                    block_done,
   input  logic                    decay_high,
 
-  // Block settings
-  output logic                    enable,
+  // Block settings, enable as this edge leaves it
+  output logic                    enable_next,
   output logic [6:0]              block_len,
   output logic [CHANNEL_W-1:0]    start_channel,
   output logic                    clear_pending
@@ -61,6 +61,7 @@ module register_file
   assign chan_count_ok = (access_wdata != '0) & (access_wdata <= REG_DATA_W'(CHANNELS));
 
   // Registers
+  logic                 enable;
   logic [CHANNEL_W-1:0] chan_base;
   logic [CHANNEL_W:0]   chan_count;
   logic                 config_error;
@@ -72,6 +73,12 @@ module register_file
   logic                 rotation_write;
 
   assign rotation_write = write & (((access_addr == ADDR_CHAN_BASE) & chan_base_ok) | ((access_addr == ADDR_CHAN_COUNT) & chan_count_ok));
+
+  // The token feeder decides tok_ready one cycle ahead, so it takes enable as
+  // a write at this edge leaves it. Every field of one write then reaches
+  // the same first block: a block that starts at the next edge sees the
+  // write whole.
+  assign enable_next = (write & (access_addr == ADDR_CONTROL)) ? access_wdata[0] : enable;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

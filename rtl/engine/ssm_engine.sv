@@ -79,7 +79,7 @@ module ssm_engine
   logic [REG_DATA_W-1:0]  access_wdata;
   logic                   ack_level;
   logic [REG_DATA_W-1:0]  read_hold;
-  logic                   enable;
+  logic                   enable_next;
   logic [6:0]             block_len;
   logic [CHANNEL_W-1:0]   start_channel;
   logic                   clear_pending;
@@ -117,7 +117,7 @@ module ssm_engine
     .block_start  (block_start),
     .block_done   (block_done),
     .decay_high   (decay_high),
-    .enable       (enable),
+    .enable_next  (enable_next),
     .block_len    (block_len),
     .start_channel(start_channel),
     .clear_pending(clear_pending)
@@ -140,7 +140,7 @@ module ssm_engine
     .tok_valid     (tok_valid),
     .tok_data      (tok_data),
     .tok_ready     (tok_ready),
-    .enable        (enable),
+    .enable_next   (enable_next),
     .block_len     (block_len),
     .start_channel (start_channel),
     .clear_pending (clear_pending),

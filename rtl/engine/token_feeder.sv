@@ -12,7 +12,7 @@ module token_feeder
   output logic                              tok_ready,
 
   // Block settings
-  input  logic                              enable,
+  input  logic                              enable_next,
   input  logic [6:0]                        block_len,
   input  logic [CHANNEL_W-1:0]              start_channel,
   input  logic                              clear_pending,
@@ -62,8 +62,10 @@ module token_feeder
   assign next_start = accept ? beat_last : pass_start;
 
   // Decide one cycle ahead. A pass may start in a bank whose last read is
-  // issued by the edge that accepts its beat 0, and a block needs enable.
-  assign ready_next = ~next_start | (bank_free_next[next_pass] & (next_pass | enable));
+  // issued by the edge that accepts its beat 0, and a block needs enable as
+  // this edge leaves it, since a write at this edge also sets the settings
+  // that a block starting at the next edge samples.
+  assign ready_next = ~next_start | (bank_free_next[next_pass] & (next_pass | enable_next));
 
   // Control state
   always_ff @(posedge clk) begin

@@ -35,18 +35,47 @@ proc read_sdc_strict {file} {
   }
 }
 
-# Stop on an untimed endpoint or port, or an unclocked register
+# Stop on an untimed endpoint or port, or an unclocked register. An endpoint
+# that no clock reaches counts as timed only where a set_max_delay bounds it,
+# as for an asynchronous input into a synchronizer's first stage.
 proc check_timed {stage} {
   set file [file join $::report_dir $stage.check_setup.txt]
-  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops > $file
+  check_setup -verbose -no_input_delay -no_output_delay -no_clock -loops > $file
   set channel [open $file]
   set text [string trim [read $channel]]
   close $channel
+  set endpoint_file [file join $::report_dir $stage.unconstrained.txt]
+  check_setup -verbose -unconstrained_endpoints > $endpoint_file
+  set channel [open $endpoint_file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set bounded 0
+  foreach line $lines {
+    if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+      continue
+    }
+    if {![regexp {^  (\S+)$} $line -> pin] || [llength [get_pins -quiet $pin]] != 1} {
+      append text "\n$line"
+      continue
+    }
+    set by_max_delay 0
+    foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay max] {
+      if {[$path_end is_path_delay]} {
+        set by_max_delay 1
+      }
+    }
+    if {$by_max_delay} {
+      incr bounded
+    } else {
+      append text "\nunconstrained endpoint $pin"
+    }
+  }
+  set text [string trim $text]
   if {$text ne ""} {
     puts $text
-    error "check: $stage has untimed paths, see $file"
+    error "check: $stage has untimed paths, see $file and $endpoint_file"
   }
-  puts "check: every endpoint and port is timed"
+  puts "check: every endpoint and port is timed, $bounded endpoints by a set_max_delay alone"
 }
 
 # Stop on a supply pin off its net, or a grid that falls apart

@@ -108,15 +108,66 @@ reason = "configuration reset, asserted asynchronously and released through two 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2", "u_cfg_compute_reset_sync.stage1", "u_cfg_compute_reset_sync.stage2"]
-reason = "compute reset, released through two flops on clk, and on cfg_clk for the register port's view of it"
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+reason = "compute reset, asserted asynchronously and released through two flops on clk"
+
+# The register port's view of the compute reset
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_cfg_compute_reset_sync.stage1"]
+reason = "the compute reset enters a two-flop synchronizer on cfg_clk as a level, so that the register port sees it change, in assertion as in release, only at cfg_clk edges"
 
 # Assertion through the synchronizers' clear
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["rst_n", "cfg_rst_n"]
-reason = "a reset asserts through the clear of its synchronizer's last flop into registers with a synchronous reset; it is held at least 40 ns, so they settle before the release, which is synchronous"
+from = ["rst_n"]
+to = [
+  "u_register_file.u_request_sync.stage1", "u_register_file.u_request_sync.stage2", "u_register_file.ack_level",
+  "u_register_file.enable", "u_register_file.clear_pending", "u_register_file.block_len", "u_register_file.chan_base",
+  "u_register_file.chan_count", "u_register_file.config_error", "u_register_file.decay_error", "u_register_file.reload",
+  "u_register_file.blocks", "u_register_file.blocks_open",
+  "u_token_feeder.ready_q", "u_token_feeder.write_valid", "u_token_feeder.fill_pass", "u_token_feeder.fill_beat",
+  "u_token_feeder.pass_last_beat", "u_token_feeder.pass_clear",
+  "u_scan_sequencer.bank_full", "u_scan_sequencer.reader_active", "u_scan_sequencer.reader_pass",
+  "u_scan_sequencer.reader_beat", "u_scan_sequencer.read_valid", "u_scan_sequencer.read_first",
+  "u_scan_sequencer.credit_count", "u_scan_sequencer.carry_pending", "u_scan_sequencer.carry_read_valid",
+  "u_scan_sequencer.stage_valid", "u_scan_sequencer.written",
+  "u_chunk_reader.access_valid", "u_chunk_reader.capture_valid", "u_chunk_reader.chunk_valid",
+  "u_lane_sum.stage_valid", "u_partial_store.beat", "u_partial_store.pending_valid", "u_partial_store.total_valid",
+  "u_bf16_round.magnitude_valid", "u_bf16_round.round_valid",
+  "u_result_fifo.count", "u_result_fifo.head_valid", "u_result_fifo.popped", "u_result_fifo.popped_last",
+  "u_result_fifo.push_valid", "u_result_fifo.read_pointer", "u_result_fifo.return_valid", "u_result_fifo.write_pointer",
+  "u_tile*.rst_n",
+]
+reason = "the compute reset asserts through the clear of its synchronizer's last flop into registers with a synchronous reset, the tiles' included; it is held at least 40 ns, so they settle before the release, which is synchronous"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["cfg_rst_n"]
+to = ["u_register_port.request", "u_register_port.done", "u_register_port.ack_out", "u_register_port.ack_shown",
+  "u_register_port.cfg_rdata"]
+reason = "the configuration reset asserts through the clear of its synchronizer's last flop into the register port's registers, which have a synchronous reset; it is held at least four cfg_clk cycles, so they settle before the release, which is synchronous"
+
+# Block settings loaded at a block start
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_token_feeder.pass_channel", "u_register_file.previous_channel"]
+reason = "the compute reset gates tok_ready, which enables the load of these registers at a block start; they take no reset, and the first block after a reset loads each before it is read (it takes CHAN_BASE, so previous_channel is not read for it)"
+
+# SRAM enables held off in reset
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_chunk_*.u_macro.ce_in", "u_chunk_*.u_macro.we_in", "u_chunk_*.u_macro.addr_in", "u_partial.u_macro.ce_in",
+  "u_partial.u_macro.we_in", "u_carry_*.u_macro.ce_in", "u_carry_*.u_macro.we_in"]
+reason = "the compute reset gates every SRAM enable off at once, since the flip-flops behind them are unknown until the reset has acted, and the chunk address follows the gated write enable; an access that the reset's first edge cuts short can leave one word corrupt, and no word written before a compute reset is read after it: the carry states read as zero until written again, the chunk buffers and the partial store are written before they are read"
 
 # Scan shift takes the resets from the pins
 [[crossing]]

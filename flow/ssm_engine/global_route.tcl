@@ -58,24 +58,9 @@ check_placement
 estimate_parasitics -global_routing
 puts [format "global route: after the repair the token branch leads the registers' mean by %.1f ps" [token_branch_lead]]
 
-# Repair slew again on the routes that the incremental routing left. Around
-# the crowded spine it led nets that the first repair had buffered for their
-# placement lengths over the upper tiles and back, 2.2 times as long, and
-# sign-off found 170 pins over the slew limit on them (run E18).
-for {set round 1} {$round <= $route_slew_rounds} {incr round} {
-  estimate_parasitics -global_routing
-  set slew_faults [sta::max_slew_violation_count]
-  puts "global route: round $round, $slew_faults pins over the slew limit on the global routes"
-  if {$slew_faults == 0} {
-    break
-  }
-  global_route -start_incremental
-  repair_design -slew_margin $route_slew_margin
-  detailed_placement
-  global_route -end_incremental -congestion_report_file [file join $report_dir 5_1_global_route.round$round.rpt]
-  check_placement
-}
-
+# Slew on the routes that the incremental routing left is repaired on the
+# routed database, in the rounds of the routed ECO. A second round here added
+# 518 buffers and its incremental route overflowed (run E47).
 estimate_parasitics -global_routing
 save_stage 5_1_global_route
 report_stage 5_1_global_route

@@ -77,6 +77,30 @@ foreach inst [$block getInsts] {
 }
 puts "place: fixed [llength $feed_cells] feed registers and their inverters beside the tile pins"
 
+# Fix the carry words' written flags in the first pair channel's upper half,
+# beside the sequencer, for global placement. Left free, the placer drew the
+# 256 flags and their read multiplexer into the corner beside the notch, by
+# the upper carry macro, and the global routes overflowed at the spine's east
+# end and the channel's mouth, which their neighbours cross (run E51).
+set flags [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match {u_scan_sequencer.written*} [$inst getName]] ? $inst : [continue]}
+}]]
+set flag_columns 8
+set flag_rows [expr {([llength $flags] + $flag_columns - 1) / $flag_columns}]
+lassign $written_flag_box flag_x0 flag_y0 flag_x1 flag_y1
+set index 0
+foreach flag $flags {
+  set column [expr {$index % $flag_columns}]
+  set row [expr {$index / $flag_columns}]
+  set x [expr {$flag_x0 + ($flag_x1 - $flag_x0) * ($column + 0.5) / $flag_columns}]
+  set y [expr {$flag_y0 + ($flag_y1 - $flag_y0) * ($row + 0.5) / $flag_rows}]
+  $flag setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $flag setPlacementStatus FIRM
+  lappend feed_cells $flag
+  incr index
+}
+puts "place: fixed [llength $flags] written flags in the first pair channel"
+
 # Place for timing, leaving the netlist to the repairs below. Buffering
 # during placement, before the chains and the tiles' pins are settled,
 # left about a third more buffers in the spine.
@@ -90,9 +114,12 @@ foreach cell $feed_cells {
 # Stitch the chains by location, through the tiles' own chains
 stitch_engine_chains $scan_chains $scan_cfg_chain $tile_scan_chains $tile_scan_chain_length
 
-# Repair slew, load and fanout, the scan enable's tree among them
+# Repair slew, load and fanout, the scan enable's tree among them. Nets
+# within the routes' slew margin are buffered here too, where placement
+# makes room for the buffers: added on the global routes, 676 buffers tipped
+# the incremental route into a full one that overflowed (run E43).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 
 # Repair setup on the placement; hold waits for the clock tree

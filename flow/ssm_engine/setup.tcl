@@ -91,11 +91,10 @@ set clock_layers {M4 M7}
 set route_adjustment 0.25
 set route_adjustment_m6 0.10
 
-# Repair slew at global route with a margin, and once more after the
-# incremental route: a long net that its global route left just under the
-# limit came out 10% over once extracted
+# Repair slew with a margin at placement and at global route: a long net
+# that its global route left just under the limit came out 10% over once
+# extracted
 set route_slew_margin 10
-set route_slew_rounds 1
 
 # Scan: the configuration clock's flops on a chain of their own, whose port
 # the constraints name too
@@ -114,6 +113,9 @@ set noise_cures 0
 
 # Placement
 set place_density 0.60
+# Where global placement starts the carry words' written flags, in um: the
+# first pair channel's upper half, between its pin strips
+set written_flag_box {244.0 60.0 254.0 94.0}
 set input_port_buffer BUFx2_ASAP7_75t_R
 
 # Clock tree

@@ -247,7 +247,7 @@ Seen from the ports, a read returns bit 2 set for every beat transferred before 
 When a write takes effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register keeps a written value from the moment the write is performed, and reads return it at once. A block uses the values that it sampled when its first beat was accepted. So a write takes effect at the next block that starts. A block whose first beat is accepted after ``cfg_ack`` rises sees the write. A block whose first beat is accepted before ``cfg_req`` rises does not. Between the two, the order is free, and either outcome is correct.
+A register keeps a written value from the moment the write is performed, and reads return it at once. A block uses the values that it sampled when its first beat was accepted. So a write takes effect at the next block that starts, and a block sees every field of one write or none of them. A block whose first beat is accepted after ``cfg_ack`` rises sees the write. A block whose first beat is accepted before ``cfg_req`` rises does not. Between the two, the order is free, and either outcome is correct.
 
 A read of STATUS or BLOCKS returns the value at one instant between the rise of ``cfg_req`` and the rise of ``cfg_ack``.
 
@@ -276,7 +276,7 @@ Resets
 
 A compute reset (``rst_n``) returns everything on ``clk`` to its reset state: registers, the channel counter, the carry states (all read as zero), the chunk buffers (empty), the pipeline and the result FIFO (empty). ``tok_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls, before the next edge, so no token or result beat is transferred at or after the edge where reset begins. Both stay low until the reset has been released through the synchronizer. A token beat can then be accepted in the first cycle in which ``tok_ready`` is high.
 
-A compute reset also holds ``cfg_ack`` low. A register request that meets a compute reset waits and is carried out after it, on the registers' reset values. If ``cfg_ack`` was already high when the reset began, it falls. If you had already seen it high, the access is complete, and the reset then sets the register to its reset value.
+The register port sees a compute reset through a two-flop synchronizer on ``cfg_clk``, so ``cfg_ack`` changes only just after a rising edge of ``cfg_clk`` at a compute reset too. After ``rst_n`` falls, ``cfg_ack`` falls just after the third rising edge of ``cfg_clk``, or the fourth when the first stage of that synchronizer settles late (simulation without timing always gives the third), and stays low until the reset has been released. Before it falls, it can still rise for an access performed before the reset. An access is complete once a rising edge of ``cfg_clk`` samples ``cfg_ack`` high, whether ``rst_n`` is low or not: the reset then sets the register to its reset value, and a read returns the value from before the reset. A request whose ``cfg_ack`` no edge has sampled high when ``cfg_ack`` falls for the reset waits and is carried out after the reset, on the registers' reset values. If you have seen ``cfg_ack`` high and still hold ``cfg_req`` when the reset ends, ``cfg_ack`` rises again, and the access is not repeated.
 
 A configuration reset (``cfg_rst_n``) alone leaves the registers, the carry states and all traffic on ``clk`` as they are. It drops ``cfg_ack`` at once and holds it low, and abandons any request in progress. A write abandoned so is either done or not done, and reads of that register show which. After the reset ends, the next request completes normally, even if it is raised in the first ``cfg_clk`` cycle after the reset ends. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and a request raised before that edge is taken there. ``cfg_ack`` rises three ``cfg_clk`` cycles after the edge that takes a request at the earliest.
 

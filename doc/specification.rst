@@ -222,9 +222,9 @@ From release 1.4, STATUS bit 2 records a token beat with a decay above 1020 (Int
 
 A field is above 1020 when its bits 9 to 2 are all 1 and bit 0 or 1 is 1. Each of the 32 comparisons takes a few gates beside the token registers of its field, and a 32-input OR tree joins them ahead of ``decay_high``, whose path has the whole cycle. ``decay_error`` is read as STATUS bit 2 through the read data register, so a read performed at edge n+3 or later returns it. Setting has priority over clearing at edge n+2, so a beat is never lost to a write in the same cycle. ``decay_error`` takes the compute reset. ``decay_high`` needs none, because it follows ``write_valid``, which is cleared in the first cycle of reset.
 
-``decay_high`` lies among the token registers and hangs on a leaf of the token branch of the clock tree. It is not a port register, since no port reaches it without a register between. ``decay_error`` lies beside the register file and hangs on a leaf of the register tree. The path between them (``decay_high``'s clock to output, the wire to the register file and the set gate) crosses from the token branch to the register tree, which lags it, so its hold need grows by the token branch's lead over the registers' mean, up to sign-off's 62.5 ps bound, and by the register tree's own lag behind that mean. The wire from the feed strip to the register file gives most of that, and the ECO's hold repair adds a delay cell where it does not. Both are scan flip-flops in the top's chains, ``decay_high`` among the token registers of its chain and ``decay_error`` among the register tree's, so that no link runs from the token branch into the register tree (Scan).
+``decay_high`` lies among the token registers and hangs on a leaf of the token branch of the clock tree. It is not a port register, since no port reaches it without a register between. ``decay_error`` lies beside the register file and hangs on a leaf of the register tree. The path between them (``decay_high``'s clock to output, the wire to the register file and the set gate) crosses from the token branch to the register tree, which lags it, so its hold need grows by the token branch's lead over the registers' mean, up to sign-off's 62.5 ps bound, and by the register tree's own lag behind that mean. The wire from the feed strip to the register file gives most of that, and the hold repair on the routed database adds a delay cell where it does not. Both are scan flip-flops in the top's chains, ``decay_high`` among the token registers of its chain and ``decay_error`` among the register tree's, so that no link runs from the token branch into the register tree (Scan).
 
-The 320 decay bits of ``write_data`` also drive the chunk macros' write data, whose hold the SRAMs' lead over the token branch provides (Clock tree). A comparison adds one gate input to each of those nets. The ECO routes each such net again, so its wire changes as well as its load, and the SRAMs' hold on those inputs is checked again by sign-off on the ECO layout. The new clock sinks add about 1 fF each to one token leaf and one register tree leaf, whose nets are routed again too. This moves those leaves' registers by a picosecond or two, and the token inputs' hold slack at the token leaf by as much. The run record of the ECO gives both before and after.
+The 320 decay bits of ``write_data`` also drive the chunk macros' write data, whose hold the SRAMs' lead over the token branch provides (Clock tree). A comparison adds one gate input to each of those nets.
 
 Chunk length
 ~~~~~~~~~~~~
@@ -518,9 +518,9 @@ Both tile outlines give 58% at the core. The top's utilization target of 52% is 
 Functional ECO
 --------------
 
-Release 1.4 adds the decay range flag as a functional ECO on release 1.3's routed top, because the tile and the top's layout are already in chip integration. Release 1.3's RTL, testbench, constraints and flow scripts stay as they are, so that ``make`` still builds its database. The change to the RTL, the reference model and the testbench is a set of patches in ``eco/``, which make applies to copies under ``build/eco/``. The tile is not touched, and its layout stays that of release 1.3.
+Release 1.4 added the decay range flag as a functional ECO on release 1.3's routed top, because the tile and the top's layout were already in chip integration. From release 1.5 the RTL and testbench hold the flag, and the top is laid out again from the RTL, so the ECO stage below is outside the build and CI. Its files stay in ``eco/`` and in the flow folder, and they run at release 1.4's commit (``eco/README.rst``), where the change to the RTL, the reference model and the testbench is a set of patches that make applies to copies under ``build/eco/``.
 
-The ECO stage (``make engine-eco-function``) works on the top's final database of release 1.3, as make builds it:
+The ECO stage (``make engine-eco-function`` at that commit) works on the top's final database of release 1.3, as make builds it:
 
 #. Synthesize the patched RTL with the flow's synthesis script. Its netlist is the ECO's reference for equivalence, and the cells of the new and changed registers' fan-in cones give the estimate of cells added, before the ECO runs.
 #. Check that the start database is release 1.3's: the SHA-256 of its DEF must be the one that the release's run recorded, or the stage stops.
@@ -532,7 +532,7 @@ The ECO stage (``make engine-eco-function``) works on the top's final database o
 
 Setup, hold and the electrical limits are then judged by sign-off on the ECO layout. A miss on a path through the new logic is repaired on the new cells alone, with every start cell held, in a further round of the stage.
 
-The stage stops on a failed step and is redone when the content of its inputs changes. Its sign-off configuration (``signoff/ssm_engine_eco.toml``) includes the top's limits unchanged and adds:
+The stage stops on a failed step and is redone when the content of its inputs changes. Its sign-off configuration (``eco/ssm_engine_eco.toml``, at that commit ``signoff/ssm_engine_eco.toml``) includes the top's limits unchanged and adds:
 
 .. list-table::
    :header-rows: 1

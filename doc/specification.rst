@@ -328,7 +328,7 @@ The top is an L: the die rectangle less its north-east notch, where the discreti
      - ``u_carry_hi`` (R0) at x = 198.7 um, with a plain channel of 5.0 um beside the east tiles
    * - feed zone
      - x 193.6 to 377.8, y 1.1 to 95.8
-     - a plain mouth of 11.6 um where the chunk data enters the spine, then the eight chunk macros as four columns of two (MY, R0, MY, R0 from x = 205.2, 259.2, 293.8 and 343.4 um), bank pairs facing each other across shared pin channels, the first channel with a plain pin strip of 4.32 um (x 239.53 to 243.85 um) beside its west macros' pins; the capture and feeder registers in those channels and under the token pins
+     - a plain mouth of 11.6 um where the chunk data enters the spine, then the eight chunk macros as four columns of two (MY, R0, MY, R0 from x = 205.2, 259.2, 293.8 and 343.4 um), bank pairs facing each other across shared pin channels, the first channel with a plain pin strip of 4.32 um (x 239.53 to 243.85 um) beside its west macros' pins; the capture and feeder registers in those channels and under the token pins, and the carry words' written flags in the first channel's upper half, where global placement starts them
 
 The lane sums therefore flow west along the spine to the partial macro, and the rounded results leave at the west edge a short way from it, while the chunk data flows west from the feed zone. Every macro stands upright (R0, MY, MX or R180). ASAP7's gates and fins run one way on the whole die, so a macro turned 90 degrees could not be built, although its abstract would pass placement, DRC and LVS. That is why the plan's carry macros along the spine were moved. Plain channels are at most 12 um wide, and rows narrower than 14 um beside a macro are dropped, because they would get no tap.
 

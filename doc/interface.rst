@@ -115,7 +115,7 @@ Ports
      - clk
      - scan chain outputs
 
-``scan_en`` and ``test_mode`` must be 0 in functional use. The scan chains are stitched in layout, so in the RTL ``scan_out`` is tied low.
+Both clocks run at their rated periods in function mode, and the register port's cycle bounds and the reset minimum are given for those. ``scan_en`` and ``test_mode`` must be 0 in functional use. The scan chains are stitched in layout, so in the RTL ``scan_out`` is tied low.
 
 Token stream
 ------------
@@ -147,17 +147,20 @@ Blocks
 
 The beats form blocks. A block has two passes of ``L`` beats each, where ``L`` is the value of BLOCK_LEN when the block starts. In pass 1, lane ``l`` carries state ``l`` of the channel, and in pass 2 it carries state ``8 + l``. Beat ``k`` of a pass holds tokens ``4k`` to ``4k+3`` of the block. A block starts with the first beat accepted after reset or after the last beat of the previous block. At that beat the engine samples BLOCK_LEN, the channel (see Channel rotation) and a pending clear, and keeps them for the whole block.
 
-While CONTROL.enable is 0, ``tok_ready`` stays low at a block boundary, so no new block starts. A block that has already started is accepted to its end.
+While CONTROL.enable is 0, ``tok_ready`` stays low at a block boundary, so no new block starts. A block that has already started is accepted to its end. With CONTROL.enable 1 and both chunk buffers free, ``tok_ready`` is high, but for the first cycle after a compute reset is released.
 
 Back-pressure
 ~~~~~~~~~~~~~
 
 With ``res_ready`` held high and BLOCK_LEN of 9 or more, the engine accepts one beat every cycle without a break, across pass and block boundaries.
 
-Two cases take longer, and both are part of the specification:
+Three cases take longer, and all are part of the specification:
 
-* At BLOCK_LEN 8 the final states of a pass are written back in the cycle in which the pass after next would read its own, and that read waits one cycle. ``tok_ready`` can then be low for one cycle at the first beat of each pass, so a stream of such blocks gives 16 beats in 17 cycles.
+* At BLOCK_LEN 8 the final states of a pass are written back in the cycle in which the pass after next would read its own, and that read waits one cycle. ``tok_ready`` can then be low for one cycle at the first beat of each block, so a stream of such blocks gives 16 beats in 17 cycles.
 * A block that takes a pending clear starts its buffer reads only after every earlier block has saved its states (see Carry states and clear). Its reads can start up to 10 cycles later than for another block, and ``tok_ready`` can be low for up to 10 cycles after that block's last beat.
+* After BLOCK_LEN decreases, the first block of the new length writes its pass 2 only once the last block of the old length has been read, so ``tok_ready`` can be low once for the old BLOCK_LEN less the new cycles.
+
+After a gap in the stream, with ``res_ready`` high and BLOCK_LEN of 9 or more, a beat waits at most one cycle for ``tok_ready``, where the gap moves a pass start onto a carry write.
 
 When ``res_ready`` stays low, the result FIFO fills, the engine stops reading its buffers, and ``tok_ready`` falls once both chunk buffers are full. Nothing is lost or reordered at any point of a pass.
 
@@ -168,7 +171,7 @@ A result beat is transferred at a rising edge of ``clk`` at which ``res_valid`` 
 
 Each block gives ``L`` result beats, one for each beat ``k`` of its passes, in block order and then in beat order. Token ``t`` of the beat (token ``4k+t`` of the block) is in bits ``16t+15`` down to ``16t``, as a BF16 number.
 
-With ``res_ready`` high, result beat ``k`` of a block is valid at most 24 cycles after the buffer read of that block's pass-2 beat ``k``. A pass is read from its buffer one beat a cycle, and the read of its beat 0 comes two cycles after the edge that accepted its last beat when the engine has no earlier pass still to read, or up to 10 cycles later for a block that takes a clear. So, with the engine otherwise idle and ``res_ready`` high, result beat ``k`` of a block is valid no later than ``26 + k`` cycles after the edge that accepted the block's last beat, or ``36 + k`` cycles for a block that takes a clear.
+With ``res_ready`` high from the buffer read of a block's pass-2 beat ``k`` until the result is taken, result beat ``k`` is valid at most 24 cycles after that read, counted from the ``clk`` edge at which the chunk buffer takes the read to the edge after which ``res_valid`` presents the beat. A pass is read from its buffer one beat a cycle, and the read of its beat 0 comes two cycles after the edge that accepted its last beat when the engine has no earlier pass still to read, or three where the carry write of one of the two passes before it meets that read, or up to 10 cycles later for a block that takes a clear. So, with the engine otherwise idle and ``res_ready`` high, result beat ``k`` of a block is valid no later than ``26 + k`` cycles after the edge that accepted the block's last beat, counted to the edge after which ``res_valid`` presents it, or ``36 + k`` cycles for a block that takes a clear.
 
 Results of the workload
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +188,7 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 #. You drop ``cfg_req``.
 #. The engine drops ``cfg_ack``. You can raise ``cfg_req`` for the next access once you have seen ``cfg_ack`` low.
 
-With ``clk`` running and neither reset asserted, ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after the edge that first samples ``cfg_req`` high, and falls at most 8 cycles after the edge that first samples it low. Inputs are sampled on the rising edge of ``cfg_clk``, and outputs change just after it.
+With ``clk`` running and neither reset asserted, ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles after the edge that first samples ``cfg_req`` high, and falls at most 8 cycles after the edge that first samples it low. Inputs are sampled on the rising edge of ``cfg_clk``, and outputs change just after it. ``cfg_clk`` may stop between and during accesses. Traffic on ``clk`` does not depend on it, and an access completes once ``cfg_clk`` runs again.
 
 Registers
 ~~~~~~~~~
@@ -272,11 +275,11 @@ A write of 1 to CONTROL bit 1 marks a clear as pending. The next block that star
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through two-flop synchronizers of their own clocks. Each must stay low for at least 40 ns (four ``cfg_clk`` cycles) with both clocks running, alone or together.
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through two-flop synchronizers of their own clocks. Each must stay low for at least 40 ns and at least four ``cfg_clk`` cycles with both clocks running, alone or together.
 
 A compute reset (``rst_n``) returns everything on ``clk`` to its reset state: registers, the channel counter, the carry states (all read as zero), the chunk buffers (empty), the pipeline and the result FIFO (empty). ``tok_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls, before the next edge, so no token or result beat is transferred at or after the edge where reset begins. Both stay low until the reset has been released through the synchronizer. A token beat can then be accepted in the first cycle in which ``tok_ready`` is high.
 
-The register port sees a compute reset through a two-flop synchronizer on ``cfg_clk``, so ``cfg_ack`` changes only just after a rising edge of ``cfg_clk`` at a compute reset too. After ``rst_n`` falls, ``cfg_ack`` falls just after the third rising edge of ``cfg_clk``, or the fourth when the first stage of that synchronizer settles late (simulation without timing always gives the third), and stays low until the reset has been released. Before it falls, it can still rise for an access performed before the reset. An access is complete once a rising edge of ``cfg_clk`` samples ``cfg_ack`` high, whether ``rst_n`` is low or not: the reset then sets the register to its reset value, and a read returns the value from before the reset. A request whose ``cfg_ack`` no edge has sampled high when ``cfg_ack`` falls for the reset waits and is carried out after the reset, on the registers' reset values. If you have seen ``cfg_ack`` high and still hold ``cfg_req`` when the reset ends, ``cfg_ack`` rises again, and the access is not repeated.
+The register port sees a compute reset through a two-flop synchronizer on ``cfg_clk``, so ``cfg_ack`` changes only just after a rising edge of ``cfg_clk`` at a compute reset too. After ``rst_n`` falls, ``cfg_ack`` falls just after the third rising edge of ``cfg_clk``, or the fourth when the first stage of that synchronizer settles late (simulation without timing always gives the third), and stays low until the reset has been released. Before it falls, it can still rise for an access performed before the reset. An access is complete once a rising edge of ``cfg_clk`` samples ``cfg_ack`` high, whether ``rst_n`` is low or not: the reset then sets the register to its reset value, and a read returns the value from before the reset. A request whose ``cfg_ack`` no edge has sampled high when ``cfg_ack`` falls for the reset waits and is carried out after the reset, on the registers' reset values, and ``cfg_ack`` then rises just after the fourth rising edge of ``cfg_clk`` that follows the first edge at which ``rst_n`` is high, or the fifth when a synchronizer's first stage settles late (simulation without timing always gives the fourth). With ``clk`` stopped, a request waits until ``clk`` runs, and ``cfg_ack`` then rises at most five ``cfg_clk`` cycles after the first rising edge of ``clk``. If you have seen ``cfg_ack`` high and still hold ``cfg_req`` when the reset ends, ``cfg_ack`` rises again, and the access is not repeated.
 
 A configuration reset (``cfg_rst_n``) alone leaves the registers, the carry states and all traffic on ``clk`` as they are. It drops ``cfg_ack`` at once and holds it low, and abandons any request in progress. A write abandoned so is either done or not done, and reads of that register show which. After the reset ends, the next request completes normally, even if it is raised in the first ``cfg_clk`` cycle after the reset ends. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and a request raised before that edge is taken there. ``cfg_ack`` rises three ``cfg_clk`` cycles after the edge that takes a request at the earliest.
 

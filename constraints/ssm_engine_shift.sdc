@@ -93,11 +93,11 @@ set_input_delay 0 $reset_ports
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# The configuration reset drops cfg_ack at once through its reset path. The
-# port's budget of 4.5 ns counts against cfg_clk and leaves nothing of one
+# A reset drops cfg_ack at once through the configuration side's reset path.
+# The port's budget of 4.5 ns counts against cfg_clk and leaves nothing of one
 # compute period, so that path keeps only the bound on the resets' other
 # paths above.
-set_false_path -setup -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
+set_false_path -setup -from $reset_ports -to [get_ports cfg_ack]
 
 # Register port crossing from cfg_clk to clk. The clocks stay asynchronous in
 # test. The request level enters a two-flop synchronizer, and the held address

@@ -5,6 +5,7 @@ module register_port
 (
   input  logic                    cfg_clk,
   input  logic                    cfg_reset_n,
+  input  logic                    compute_reset_n,
   input  logic                    compute_reset_seen_n,
 
   // Port
@@ -24,9 +25,11 @@ module register_port
   input  logic [REG_DATA_W-1:0]   read_hold
 );
 
-  // The compute reset reaches this side only as compute_reset_seen_n, the
-  // output of a two-flop synchronizer on cfg_clk, so every decision below
-  // reads levels that change just after a cfg_clk edge.
+  // The compute reset comes in twice. compute_reset_n falls at once with
+  // rst_n and only gates cfg_ack, so that no access is acknowledged while the
+  // registers are in reset. compute_reset_seen_n is the output of a plain
+  // two-flop synchronizer, and it alone steers the handshake, so every
+  // decision below reads levels that change just after a cfg_clk edge.
 
   // Synchronize the acknowledge, held low while the compute reset is seen.
   // It keeps following the compute side through a configuration reset, so a
@@ -41,40 +44,20 @@ module register_port
   );
 
   // Handshake state. The request level falls as soon as the acknowledge is
-  // seen, and done holds the acknowledge until cfg_req falls. cfg_ack comes
-  // from the register ack_out, so the master samples at an edge the value
-  // that ack_out held before that edge: an edge that finds ack_out high
-  // shows the acknowledge, and ack_shown keeps that record until done falls.
-  // While the compute reset is seen, ack_out is low, and done is cleared
-  // unless the acknowledge has been shown, so an access whose acknowledge
-  // was never shown is repeated after the reset on the reset values. One
-  // that was shown is not repeated, and ack_out rises again after the reset
-  // if cfg_req is still high.
+  // seen, and done holds cfg_ack until cfg_req falls. A compute reset clears
+  // done once it is seen, whatever the master saw of cfg_ack, so a request
+  // that cfg_req still holds then is raised again and carried out after the
+  // reset on the reset values. A master that saw cfg_ack high has dropped
+  // cfg_req by then, so its access is not repeated.
   logic raise;
   logic done;
-  logic done_next;
-  logic ack_out;
-  logic ack_shown;
-  logic shown;
 
   assign raise = ~request & cfg_req & ~done & ~ack_seen;
-  assign shown = ack_shown | ack_out;
-
-  always_comb begin
-    done_next = done;
-    if (request & ack_seen) begin
-      done_next = 1'b1;
-    end else if (~cfg_req | (~compute_reset_seen_n & ~shown)) begin
-      done_next = 1'b0;
-    end
-  end
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_reset_n) begin
       request <= 1'b0;
       done <= 1'b0;
-      ack_out <= 1'b0;
-      ack_shown <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       if (raise) begin
@@ -82,12 +65,14 @@ module register_port
       end else if (ack_seen) begin
         request <= 1'b0;
       end
-      if (request & ack_seen) begin
+      if (!compute_reset_seen_n) begin
+        done <= 1'b0;
+      end else if (request & ack_seen) begin
+        done <= 1'b1;
         cfg_rdata <= read_hold;
+      end else if (~cfg_req) begin
+        done <= 1'b0;
       end
-      done <= done_next;
-      ack_out <= done_next & compute_reset_seen_n;
-      ack_shown <= done_next & shown;
     end
   end
 
@@ -100,7 +85,7 @@ module register_port
     end
   end
 
-  // A configuration reset drops cfg_ack at once
-  assign cfg_ack = ack_out & cfg_reset_n;
+  // Either reset drops cfg_ack at once
+  assign cfg_ack = done & cfg_reset_n & compute_reset_n;
 
 endmodule

@@ -49,6 +49,7 @@ module ssm_engine
   // Reset synchronizers
   logic reset_n;
   logic cfg_reset_n;
+  logic cfg_compute_reset_n;
   logic cfg_compute_reset_seen_n;
 
   reset_sync u_reset_sync (
@@ -65,11 +66,18 @@ module ssm_engine
     .rst_out_n(cfg_reset_n)
   );
 
-  // The register port sees the compute reset through a plain two-flop
-  // synchronizer, so that its view of the reset changes only just after a
-  // cfg_clk edge, in assertion as in release. It has no reset of its own,
-  // since it must go on following rst_n through a configuration reset.
-  sync_bit u_cfg_compute_reset_sync (
+  reset_sync u_cfg_compute_reset_sync (
+    .clk      (cfg_clk),
+    .rst_in_n (rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(cfg_compute_reset_n)
+  );
+
+  // The register port also sees the compute reset through a plain two-flop
+  // synchronizer, which changes only just after a cfg_clk edge, in assertion
+  // as in release. It has no reset of its own, since it must go on following
+  // rst_n through a configuration reset.
+  sync_bit u_cfg_compute_reset_seen (
     .clk     (cfg_clk),
     .rst_n   (1'b1),
     .data_in (rst_n),
@@ -94,6 +102,7 @@ module ssm_engine
   register_port u_register_port (
     .cfg_clk             (cfg_clk),
     .cfg_reset_n         (cfg_reset_n),
+    .compute_reset_n     (cfg_compute_reset_n),
     .compute_reset_seen_n(cfg_compute_reset_seen_n),
     .cfg_req             (cfg_req),
     .cfg_write           (cfg_write),

@@ -108,16 +108,16 @@ reason = "configuration reset, asserted asynchronously and released through two 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
-reason = "compute reset, asserted asynchronously and released through two flops on clk"
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2", "u_cfg_compute_reset_sync.stage1", "u_cfg_compute_reset_sync.stage2"]
+reason = "compute reset, released through two flops on clk, and on cfg_clk for the register port's acknowledge, which it drops at once"
 
 # The register port's view of the compute reset
 [[crossing]]
 scheme = "synchroniser"
 modes = ["func"]
 from = ["rst_n"]
-to = ["u_cfg_compute_reset_sync.stage1"]
-reason = "the compute reset enters a two-flop synchronizer on cfg_clk as a level, so that the register port sees it change, in assertion as in release, only at cfg_clk edges"
+to = ["u_cfg_compute_reset_seen.stage1"]
+reason = "the compute reset enters a two-flop synchronizer on cfg_clk as a level, so that the register port's handshake sees it change, in assertion as in release, only at cfg_clk edges"
 
 # Assertion through the synchronizers' clear
 [[crossing]]
@@ -148,8 +148,7 @@ reason = "the compute reset asserts through the clear of its synchronizer's last
 scheme = "other"
 modes = ["func"]
 from = ["cfg_rst_n"]
-to = ["u_register_port.request", "u_register_port.done", "u_register_port.ack_out", "u_register_port.ack_shown",
-  "u_register_port.cfg_rdata"]
+to = ["u_register_port.request", "u_register_port.done", "u_register_port.cfg_rdata"]
 reason = "the configuration reset asserts through the clear of its synchronizer's last flop into the register port's registers, which have a synchronous reset; it is held at least four cfg_clk cycles, so they settle before the release, which is synchronous"
 
 # Block settings loaded at a block start

@@ -153,7 +153,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-The clock reaches the engine's registers at a mean of 301 ps at SS, 222 ps at TT and 180 ps at FF from ``clk`` (``cfg_clk``: 149, 112 and 92 ps), in sign-off's run of E41, the layout of release 1.2. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS (51.2 ps in E41) and 43.2 ps at FF in the layout flow's estimate, and leads the token port's branch by at least 25 ps at SS (37.1 ps). The token port's registers hang on a branch of their own, whose earliest register leads the mean by 43.0 ps at SS in sign-off (their mean by about 40 ps at SS and 17 ps at FF, from the project's flat clock check against sign-off's mean), and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. ``rst_n`` drops ``tok_ready`` and ``res_valid`` at any instant of the ``clk`` cycle, so reset the discretization block and the result receiver together with the engine. At a compute reset the register port keeps to ``cfg_clk``: ``cfg_ack`` falls just after the third rising edge of ``cfg_clk`` after ``rst_n`` falls, and an access is complete once your master has sampled ``cfg_ack`` high (interface, Resets). ``cfg_rst_n`` drops ``cfg_ack`` at once, so reset the register master together with it. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 301 ps at SS, 222 ps at TT and 180 ps at FF from ``clk`` (``cfg_clk``: 149, 112 and 92 ps), in sign-off's run of E41, the layout of release 1.2. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS (51.2 ps in E41) and 43.2 ps at FF in the layout flow's estimate, and leads the token port's branch by at least 25 ps at SS (37.1 ps). The token port's registers hang on a branch of their own, whose earliest register leads the mean by 43.0 ps at SS in sign-off (their mean by about 40 ps at SS and 17 ps at FF, from the project's flat clock check against sign-off's mean), and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. ``rst_n`` drops ``tok_ready`` and ``res_valid`` at any instant of the ``clk`` cycle, so reset the discretization block and the result receiver together with the engine. At a compute reset ``cfg_ack`` falls at once, and a request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls is carried out after the reset (interface, Resets), so your master must drop ``cfg_req`` at the first edge at which it sees ``cfg_ack`` high. ``cfg_rst_n`` drops ``cfg_ack`` at once too, so reset the register master together with it. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------

@@ -249,7 +249,7 @@ Clocks, resets and modes
 
 The compute clock runs at 800 MHz, an eighth of the die's HBM3 pin rate.
 
-``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through a two-flop synchronizer of their own domain (``reset_sync``). All other flip-flops reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. A synchronous reset acts only at the next edge, so ``tok_ready`` and ``res_valid`` are also gated by the asynchronously asserted output of the compute reset synchronizer, and no transfer completes at the edge where reset begins. The register port sees the compute reset through a plain two-flop synchronizer on ``cfg_clk`` (``sync_bit``, with no reset of its own, so that it follows ``rst_n`` through a configuration reset), in assertion as in release, so that every decision of the port reads levels that change only just after a ``cfg_clk`` edge. ``cfg_ack`` is the register ``ack_out``, which is low while that synchronizer shows the compute reset, and ``ack_shown`` records that an edge has sampled ``ack_out`` high. A request whose acknowledge was never shown is repeated after the reset, on the reset values, and the acknowledge synchronizer is held low while the reset is seen. The configuration reset still drops ``cfg_ack`` at once through its synchronizer's output. A reset of the configuration domain alone leaves the registers as they are, and the handshake can complete the next request. Each reset must last at least 40 ns and at least four ``cfg_clk`` cycles. The register port's synchronizer must show a compute reset at three ``cfg_clk`` edges, four when its first sample settles late: an acknowledge raised for an access performed just before the reset reaches ``ack_out`` at the third, which the reset must still hold low, or that access, which the reset undoes, is acknowledged after it.
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through a two-flop synchronizer of their own domain (``reset_sync``). All other flip-flops reset synchronously, because ASAP7's scan flip-flops have no asynchronous reset. A synchronous reset acts only at the next edge, so ``tok_ready`` and ``res_valid`` are also gated by the asynchronously asserted output of the compute reset synchronizer, and no transfer completes at the edge where reset begins. A second synchronizer brings the compute reset into the ``cfg_clk`` domain with asynchronous assertion and drops ``cfg_ack`` at once, so that no access is acknowledged while the registers are in reset. The handshake itself sees the reset through a plain two-flop synchronizer (``sync_bit``, with no reset of its own, so that it follows ``rst_n`` through a configuration reset), so that none of its decisions reads a level that a reset changes at an arbitrary instant. Once that synchronizer shows the reset, the port clears its acknowledge state and holds the acknowledge synchronizer low, and a request that ``cfg_req`` still holds is raised again and carried out after the reset, on the reset values. A master that saw ``cfg_ack`` high has dropped ``cfg_req`` by then, so its access is not repeated. A reset of the configuration domain alone leaves the registers as they are, and the handshake can complete the next request. Each reset must last at least 40 ns and at least four ``cfg_clk`` cycles, so that the register port's synchronizer samples a compute reset cleanly at least once in every phase and the handshake levels on both sides are cleared.
 
 The register port crosses by a four-phase handshake. The request and acknowledge levels pass through two-flop synchronizers (``sync_bit``), and address, write data and read data are held stable while they are qualified by the synchronized levels. Every crossing and each asynchronous reset input is bounded by ``set_max_delay -ignore_clock_latency`` of at most 1.25 ns, with ``set_false_path -hold``.
 

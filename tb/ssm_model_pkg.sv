@@ -25,9 +25,6 @@ package ssm_model_pkg;
   localparam int MIN_BLOCK_LEN = 8;
   localparam int MAX_BLOCK_LEN = 64;
 
-  // Largest decay of the specification
-  localparam int MAX_DECAY = 1020;
-
   typedef logic [BEAT_W-1:0] beat_t;
   typedef logic [RESULT_W-1:0] result_t;
 
@@ -57,15 +54,6 @@ package ssm_model_pkg;
     logic signed [7:0] value;
     value = beat[field_base(lane, token) + 22 +: 8];
     return int'(value);
-  endfunction
-
-  // Whether any decay field of a beat lies above the specification
-  function automatic bit decay_above_range(beat_t beat);
-    for (int lane = 0; lane < LANES; lane++)
-      for (int token = 0; token < TOKENS; token++)
-        if (decay_of(beat, lane, token) > MAX_DECAY)
-          return 1'b1;
-    return 1'b0;
   endfunction
 
   function automatic beat_t set_token(beat_t beat, int lane, int token, int decay, int in, int coef);
@@ -239,8 +227,6 @@ package ssm_model_pkg;
     int chan_base;
     int chan_count;
     bit config_error;
-    bit decay_error;
-    bit decay_either;
     int blocks_done;
     bit clear_pending;
     bit channel_reload;
@@ -258,8 +244,6 @@ package ssm_model_pkg;
       chan_base = 0;
       chan_count = RESET_CHAN_COUNT;
       config_error = 0;
-      decay_error = 0;
-      decay_either = 0;
       blocks_done = 0;
       clear_pending = 0;
       channel_reload = 1;
@@ -316,10 +300,6 @@ package ssm_model_pkg;
         ADDR_STATUS: begin
           if (data[1])
             config_error = 0;
-          if (data[2]) begin
-            decay_error = 0;
-            decay_either = 0;
-          end
         end
         default: config_error = 1;
       endcase
@@ -332,30 +312,10 @@ package ssm_model_pkg;
         ADDR_BLOCK_LEN: return block_len;
         ADDR_CHAN_BASE: return chan_base;
         ADDR_CHAN_COUNT: return chan_count;
-        ADDR_STATUS: return {decay_error, config_error, idle};
+        ADDR_STATUS: return {config_error, idle};
         ADDR_BLOCKS: return blocks & 16'hFFFF;
         default: return 0;
       endcase
-    endfunction
-
-    // A transferred beat with a decay above the range sets STATUS bit 2
-    function void take_beat(beat_t beat);
-      if (decay_above_range(beat)) begin
-        decay_error = 1;
-        decay_either = 0;
-      end
-    endfunction
-
-    // A setting beat whose order against a clearing write is free leaves bit 2 at either value until a read shows it
-    function void decay_order_free();
-      decay_either = 1;
-    endfunction
-
-    function void settle_decay(bit seen);
-      if (decay_either) begin
-        decay_error = seen;
-        decay_either = 0;
-      end
     endfunction
 
     // Channel of the next block, without taking it

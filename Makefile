@@ -261,6 +261,21 @@ case-floorplan-channel: $(BUILD)/ssm_engine/3_place.odb
 	else \
 	  cat $(BUILD)/cases/floorplan/channel.log; echo "case-floorplan-channel: FAIL, the check failed for another reason"; exit 1; fi
 
+# The testbench in tb/ is locked at release 1.3's. The project's testbench,
+# which design.json names, is that bench with bench/tb.patch applied: the
+# decay range flag's tests and the register port's and block start's tests
+# of release 1.5, which add runs and checks and take none away.
+BENCH_SRC := $(BUILD)/bench_src
+BENCH_SRC_FILES := $(BENCH_SRC)/tb/ssm_model_pkg.sv $(BENCH_SRC)/tb/ssm_engine_tb.sv
+
+$(BENCH_SRC_FILES) &: tb/ssm_model_pkg.sv tb/ssm_engine_tb.sv bench/tb.patch
+	rm -rf $(BENCH_SRC) && mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	patch -s -p1 -d $(BENCH_SRC) < bench/tb.patch
+
+.PHONY: bench-sources
+bench-sources: $(BENCH_SRC_FILES)
+
 # Continuous integration: function at both levels, the tile through
 # placement with equivalence, early sign-off of both levels, own checks
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
@@ -269,7 +284,7 @@ CI_FUNCTION ?= lock,design,bench,coverage,mutants
 ci: ci-function ci-tile ci-early ci-checks
 	@echo "ci: all steps passed"
 
-ci-function:
+ci-function: bench-sources
 	$(SIGNOFF) run signoff/ssm_engine.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/engine_function
 	$(SIGNOFF) run signoff/ssm_tile.toml --only $(CI_FUNCTION) -j $(NUM_THREADS) --out $(BUILD)/ci/tile_function
 
@@ -279,7 +294,7 @@ ci-early: tile-place engine-synth
 	$(SIGNOFF) run signoff/ssm_tile.toml --early $(BUILD)/ssm_tile/3_place.def -j $(NUM_THREADS)
 	$(SIGNOFF) run signoff/ssm_engine.toml --early $(BUILD)/ssm_engine/1_synth.v -j $(NUM_THREADS)
 
-ci-checks: tile-slvt reset-x-rtl check-cases bench-cases bench-own
+ci-checks: tile-slvt reset-x-rtl check-cases bench-cases bench-own bench-locked
 
 # Hand-off views for chip integration: GDS, LEF, Liberty per corner,
 # netlists, parasitics and the constraints of each mode, of each level
@@ -422,11 +437,11 @@ case-view-timing: ssm_tile-handoff
 # sign-off's layouts; outside CI. SIGNOFF_FLAGS=--release runs the whole runs at the release bars.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: handoff
+signoff: handoff bench-sources
 	@status=0; \
 	$(SIGNOFF) run signoff/ssm_tile.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/ssm_engine.toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k tile-floorplan-check engine-floorplan-check tile-slvt-final engine-slvt-final tile-equiv-final tile-scan-shift engine-scan-shift \
 	  reset-x flat-timing port-clocks check-cases check-cases-layout case-floorplan-check case-floorplan-utilization case-floorplan-channel case-scan-shift \
-	  bench-own bench-cases handoff-check view-cases flat-analyses check-cases-flat || status=1; \
+	  bench-own bench-cases bench-locked handoff-check view-cases flat-analyses check-cases-flat || status=1; \
 	exit $$status

@@ -57,8 +57,8 @@
   "bench": {
     "top": "ssm_engine_tb",
     "files": [
-      "tb/ssm_model_pkg.sv",
-      "tb/ssm_engine_tb.sv"
+      "build/bench_src/tb/ssm_model_pkg.sv",
+      "build/bench_src/tb/ssm_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -80,7 +80,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
-  "model": "tb/ssm_model_pkg.sv",
+  "model": "build/bench_src/tb/ssm_model_pkg.sv",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",

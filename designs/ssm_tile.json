@@ -45,8 +45,8 @@
       "rtl/engine/register_port.sv",
       "rtl/engine/register_file.sv",
       "rtl/engine/ssm_engine.sv",
-      "tb/ssm_model_pkg.sv",
-      "tb/ssm_engine_tb.sv"
+      "build/bench_src/tb/ssm_model_pkg.sv",
+      "build/bench_src/tb/ssm_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -69,7 +69,7 @@
     "instance": "dut.u_tile0"
   },
   "spec": "doc/specification.rst",
-  "model": "tb/ssm_model_pkg.sv",
+  "model": "build/bench_src/tb/ssm_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -276,7 +276,7 @@ BENCH_BUILD := $(BUILD)/bench
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Folders that hold the design's rtl/ and the bench's tb/: a patched copy for an ECO
 BENCH_ROOT ?= .
-BENCH_TB_ROOT ?= .
+BENCH_TB_ROOT ?= $(BUILD)/bench_src
 BENCH_MODELS := $(sort $(wildcard models/*.sv)) tests/models/icg_model.sv
 BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_TB_ROOT)/tb/ssm_model_pkg.sv $(BENCH_TB_ROOT)/tb/ssm_engine_tb.sv
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 65 70 1014 1419
@@ -301,7 +301,7 @@ bench_own_args = $(strip \
 
 .PHONY: bench-own $(addprefix bench-own-,$(BENCH_OWN_RUNS))
 
-bench-own:
+bench-own: bench-sources
 	@mkdir -p $(BENCH_BUILD)/own && rm -f $(BENCH_BUILD)/own/*.result
 	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix bench-own-,$(BENCH_OWN_RUNS))
 	@passed=$$(cat $(BENCH_BUILD)/own/*.result 2>/dev/null | grep -c pass); \
@@ -322,10 +322,46 @@ $(addprefix bench-own-,$(BENCH_OWN_RUNS)): bench-own-%:
 	    echo "bench-own: $* FAIL with exit $$code, see $(BENCH_BUILD)/own/$*.log"; echo fail > $(BENCH_BUILD)/own/$*.result; exit 1; \
 	  fi
 
+# The locked testbench unchanged, with the runs that design.json gives the
+# project's testbench, each of which must pass on the RTL. Its test=extremes
+# sends decays above 1020 and reads STATUS bits above 1 as 0, so STATUS bit 2
+# of release 1.4 fails it there: that run passes only if every error it
+# prints is such a read, and the project's testbench judges bit 2 instead.
+BENCH_LOCKED_ALLOWED_8 := ^ERROR at .*: STATUS read 0000000[4-7], error bit expected 0$$
+BENCH_LOCKED_ARGS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_LOCKED_RUNS := $(shell seq 1 $(words $(BENCH_LOCKED_ARGS)))
+bench_locked_args = $(subst $(comma), ,$(word $(1),$(BENCH_LOCKED_ARGS)))
+
+.PHONY: bench-locked $(addprefix bench-locked-,$(BENCH_LOCKED_RUNS))
+
+bench-locked:
+	@mkdir -p $(BENCH_BUILD)/locked && rm -f $(BENCH_BUILD)/locked/*.result
+	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix bench-locked-,$(BENCH_LOCKED_RUNS))
+	@passed=$$(cat $(BENCH_BUILD)/locked/*.result 2>/dev/null | grep -c pass); \
+	  echo "bench-locked: $$passed passed, $$(($(words $(BENCH_LOCKED_RUNS)) - passed)) failed"; test $$passed -eq $(words $(BENCH_LOCKED_RUNS))
+
+$(addprefix bench-locked-,$(BENCH_LOCKED_RUNS)): bench-locked-%:
+	@mkdir -p $(BENCH_BUILD)/locked
+	@echo "bench-locked: $(call bench_locked_args,$*)"
+	@$(SIM_TOOL) sim --top ssm_engine_tb --timescale 1ns/1ps --threads $(NUM_THREADS) $(BENCH_RTL) $(BENCH_MODELS) \
+	  tb/ssm_model_pkg.sv tb/ssm_engine_tb.sv $(call bench_locked_args,$*) > $(BENCH_BUILD)/locked/$*.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -qx 'BENCH PASS' $(BENCH_BUILD)/locked/$*.log; then \
+	    echo "bench-locked: $(call bench_locked_args,$*) PASS"; echo pass > $(BENCH_BUILD)/locked/$*.result; \
+	  elif [ -n '$(BENCH_LOCKED_ALLOWED_$*)' ] && grep -q '$(BENCH_LOCKED_ALLOWED_$*)' $(BENCH_BUILD)/locked/$*.log \
+	      && ! grep -E '^ERROR' $(BENCH_BUILD)/locked/$*.log | grep -v 'testbench found [0-9]* errors' | grep -qv '$(BENCH_LOCKED_ALLOWED_$*)'; then \
+	    echo "bench-locked: $(call bench_locked_args,$*) PASS but for $$(grep -c '$(BENCH_LOCKED_ALLOWED_$*)' $(BENCH_BUILD)/locked/$*.log) STATUS bit 2 reads"; \
+	    echo pass > $(BENCH_BUILD)/locked/$*.result; \
+	  else \
+	    grep -m 5 -E '^ERROR' $(BENCH_BUILD)/locked/$*.log; \
+	    echo "bench-locked: $(call bench_locked_args,$*) FAIL with exit $$code, see $(BENCH_BUILD)/locked/$*.log"; \
+	    echo fail > $(BENCH_BUILD)/locked/$*.result; exit 1; \
+	  fi
+
 # Bad designs: each patch of tests/cases/bench, a surviving mutant, applied to a copy of rtl/, and the run that
 # must catch it, which must pass on the design and fail on the copy with the given line
 BENCH_CASES := cfg_sync_stage1_unreset tile_clock_always tile_reset_inverted tile_reset_stuck decay_limit_1021 decay_any_beat \
-  decay_error_unreset decay_clear_stuck decay_clear_bit1 decay_clear_wins decay_late_stage $(BENCH_EXTRA_CASES)
+  decay_error_unreset decay_clear_stuck decay_clear_bit1 decay_clear_wins decay_late_stage ack_from_reset_level \
+  enable_before_write $(BENCH_EXTRA_CASES)
 
 bench_case_args_cfg_sync_stage1_unreset := +test=handshake_sweep
 bench_case_says_cfg_sync_stage1_unreset := configuration reset: cfg_ack rose at edge 5, outside 6 to 11
@@ -349,10 +385,14 @@ bench_case_args_decay_clear_wins := +test=handshake_sweep
 bench_case_says_decay_clear_wins := STATUS bit 2 read 0 after a clearing write met by a beat above the range taken at clk edge A-2
 bench_case_args_decay_late_stage := +test=handshake_sweep
 bench_case_says_decay_late_stage := STATUS bit 2 read 0 with a beat above the range taken at clk edge A-3
+bench_case_args_ack_from_reset_level := +test=handshake_sweep
+bench_case_says_ack_from_reset_level := the master never saw cfg_ack high before the reset, then BLOCK_LEN read 64, expected 9
+bench_case_args_enable_before_write := +test=sequence
+bench_case_says_enable_before_write := tok_ready high at a block boundary at clk edge A+1, A the access edge of a write of CONTROL.enable 0
 
 .PHONY: bench-cases $(addprefix bench-case-,$(BENCH_CASES))
 
-bench-cases:
+bench-cases: bench-sources
 	@mkdir -p $(BENCH_BUILD)/cases && rm -f $(BENCH_BUILD)/cases/*.result
 	-@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(addprefix bench-case-,$(BENCH_CASES))
 	@passed=$$(cat $(BENCH_BUILD)/cases/*.result 2>/dev/null | grep -c pass); \

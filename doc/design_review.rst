@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Rows Q1 to Q6 come from a sixth reading, of the specification alone with the clock tree and scan sections as changed for the hold recovery (record engine-11). That change is in the flow since release 1.2 (record engine-12). Rows D1 to D10 come from a seventh reading, of the specification and the interface document with release 1.4's change alone: the decay range flag, its pipeline and place, and the plan of its functional ECO (record eco-01). Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
+The plan was reviewed by reading before any design work, against the requirements alone, and again later by cases worked through it. Rows C1 to C8 come from a third reading, of the closure changes: the token port registers' clock and the two floorplan attempts for the top's utilization. Rows O1 to O5 come from a fourth reading, of the specification with the floorplan section of the fourth outline (record engine-08). Rows P1 to P10 come from a fifth reading, of the specification alone, after its clock tree, floorplan and targets sections were written for release 1.1 (record engine-09). Rows Q1 to Q6 come from a sixth reading, of the specification alone with the clock tree and scan sections as changed for the hold recovery (record engine-11). That change is in the flow since release 1.2 (record engine-12). Rows D1 to D10 come from a seventh reading, of the specification and the interface document with release 1.4's change alone: the decay range flag, its pipeline and place, and the plan of its functional ECO (record eco-01). Rows F1 to F4 come from an eighth reading, of release 1.4's RTL and sign-off configuration against the interface, whose four faults release 1.5 repairs (record engine-13). Each row below gives a failing case that the reading showed, its severity, the fix, and the test or run that covers it. Bench runs are named by their plusargs (for example ``test=workload``). The specification and the interface document carry the fixed rules.
 
 .. list-table::
    :header-rows: 1
@@ -287,5 +287,25 @@ The plan was reviewed by reading before any design work, against the requirement
      - low
      - The stage takes the nearest scan flip-flop that is not a synchronizer stage.
      - run E42 log
+   * - F1
+     - A CONTROL write of enable 0 with clear 1 performed at edge a lets a block whose first beat is offered at a+1 start and take the clear, because the token feeder decided ``tok_ready`` from the enable before the write. The channel then continues from that block's states after the restart.
+     - high
+     - The feeder decides from the enable that the write leaves, so a block sees every field of one write or none.
+     - ``test=sequence`` (``test=stop_clear``) of the project's bench; bad design ``enable_before_write``
+   * - F2
+     - ``rst_n`` falling between the port's sample of ``cfg_ack`` and a skewed master's lets the port keep an access as done that the master never saw acknowledged; a write of BLOCK_LEN = 9 then reads 64 after the reset.
+     - high
+     - The handshake reads the compute reset only through a plain two-flop synchronizer, clears its acknowledge state once it sees the reset, and carries out after the reset every request that ``cfg_req`` still holds. ``cfg_ack`` still drops at once, as the locked bench and the requirements ask.
+     - ``test=handshake_sweep`` (``test=reset_ack``) with the skewed master; bad design ``ack_from_reset_level``; run E53's sign-off crossings check with the narrowed entries
+   * - F3
+     - The function-mode crossing entry of scheme other from both resets had no ``to`` list, so it also waived the path behind F2.
+     - medium
+     - The entry names its destinations, split by reset, and the block settings and the SRAM enables have entries of their own.
+     - sign-off crossings on E53 (15 items); the same configuration fails on release 1.3's netlist at ``u_register_port.done``
+   * - F4
+     - The SRAM wrappers' one-access assertion ignored unknown enables in every cycle, so the four-state reset simulation passed an enable left unknown after reset.
+     - medium
+     - The assertion fails on two accesses in one cycle and on an unknown enable once the compute reset has been released.
+     - ``make check-cases`` with ``sram_enable_unreset``
 
 The same reading raised points that are not faults. The tile origins (39.072, 78.000, 116.880 and 155.808 um) lie exactly on the M5 grid, which the rounded figures in the region table hide. The spine of 18.63 um follows from the notch's lower edge, which the macro stack sets, and the die height, so the notch's height is an outcome and not an input. The discretization block's size is not given in the requirements, so the specification cannot show that the smaller notch (151.524 x 64.260 um against 158.436 x 64.530 um) still holds it, and an integrator must check it. The crosstalk of the top's M6 wires over the tile is row C7. The pipeline's two spine stages and the FIFO depth belong to the frozen RTL and were not changed by the outline.

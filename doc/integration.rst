@@ -3,15 +3,15 @@ Integration notes
 
 This page is for the chip team that places the engine. The engine is delivered as one hardened block, ``ssm_engine``, which contains eight copies of the hardened tile ``ssm_tile`` and 11 SRAMs. The port behaviour is given in the interface document and the design in the specification.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 adds STATUS bit 2, the decay range error, as a functional ECO on release 1.3's routed engine (interface, Decay range error; specification, Functional ECO). For you it changes the following:
+Release 1.5 repairs two faults of the engine's top level and lays the engine out again from its RTL, which also holds release 1.4's STATUS bit 2. For you it changes the following:
 
-* STATUS (address 4) reads bit 2 as the decay range error, and a write with bit 2 set clears it. Software that wrote 1s to STATUS's unused bits now also clears this bit.
-* The engine's views are those of the ECO layout: ``make signoff`` writes them to ``build/eco/handoff/ssm_engine/``. The LEF is the same as release 1.3's, pins and obstructions alike, so a floorplan made with release 1.3's abstract stands. The GDS, netlists, timing models, SPEF and constraints are new.
+* A CONTROL write reaches a block whole: a block that starts at the edge after the write's access edge sees every field, so a write of enable 0 with clear 1 no longer lets one more block start and take the clear (interface, When a write takes effect).
+* At a compute reset the register port no longer keeps an access that your master had not seen acknowledged: a request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls is carried out after the reset (interface, Resets). Drop ``cfg_req`` at the first edge at which you see ``cfg_ack`` high.
+* The engine's views are new: the layout is run E53, from the same floorplan, outline and pin places as releases 1.2 to 1.4. The GDS, netlists, timing models, SPEF and constraints are new, and every scan chain is stitched anew (Scan).
 * The tile and its views are release 1.3's, unchanged.
-* Two scan chains are one flip-flop longer (Scan).
 
 Views
 -----
@@ -153,7 +153,7 @@ Clocks and resets
    * - ``cfg_rst_n``
      - register port reset, asynchronous assertion, at least 40 ns low
 
-The clock reaches the engine's registers at a mean of 301 ps at SS, 222 ps at TT and 180 ps at FF from ``clk`` (``cfg_clk``: 149, 112 and 92 ps), in sign-off's run of E41, the layout of release 1.2. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS (51.2 ps in E41) and 43.2 ps at FF in the layout flow's estimate, and leads the token port's branch by at least 25 ps at SS (37.1 ps). The token port's registers hang on a branch of their own, whose earliest register leads the mean by 43.0 ps at SS in sign-off (their mean by about 40 ps at SS and 17 ps at FF, from the project's flat clock check against sign-off's mean), and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. ``rst_n`` drops ``tok_ready`` and ``res_valid`` at any instant of the ``clk`` cycle, so reset the discretization block and the result receiver together with the engine. At a compute reset ``cfg_ack`` falls at once, and a request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls is carried out after the reset (interface, Resets), so your master must drop ``cfg_req`` at the first edge at which it sees ``cfg_ack`` high. ``cfg_rst_n`` drops ``cfg_ack`` at once too, so reset the register master together with it. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
+The clock reaches the engine's registers at a mean of 308 ps at SS, 229 ps at TT and 187 ps at FF from ``clk`` (``cfg_clk``: 95, 67 and 53 ps), in sign-off's run of E53, the layout of release 1.5. The SRAMs hang on an early branch from the root that leads that mean by at least 40 ps at SS (46.4 ps in E53) and 34.7 ps at FF in the layout flow's estimate, and leads the token port's branch by at least 25 ps at SS (41.9 ps). The token port's registers hang on a branch of their own, whose earliest register leads the mean by 29.2 ps at SS in the layout flow's estimate, and the engine holds the token inputs' hold within itself, so their least input delay is 0 from the mean arrival, as for every other port. Both resets are synchronized inside the engine, so you can drive them from any source. ``rst_n`` drops ``tok_ready`` and ``res_valid`` at any instant of the ``clk`` cycle, so reset the discretization block and the result receiver together with the engine. At a compute reset ``cfg_ack`` falls at once, and a request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls is carried out after the reset (interface, Resets), so your master must drop ``cfg_req`` at the first edge at which it sees ``cfg_ack`` high. ``cfg_rst_n`` drops ``cfg_ack`` at once too, so reset the register master together with it. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and ``tok_ready`` cannot rise before the second rising edge of ``clk`` after ``rst_n`` rises, because each reset passes a two-flop synchronizer. The crossings between the two clocks are inside the engine and are bounded there, so the chip-level constraints need only to declare the two clocks asynchronous to each other at the engine's boundary.
 
 Port budgets
 ------------
@@ -196,7 +196,7 @@ The engine has full scan with 32 chains between ``scan_in[k]`` and ``scan_out[k]
    * - ``scan_in[31]``, ``scan_out[31]``
      - column 3's chains 6 and 7 in both tiles, and none of the top's flip-flops
 
-Each tile has eight chains of 201 or 202 flip-flops, so the chains are 42 flip-flops on port 16, 633 or so on the others and 808 on port 31. The scan shift simulations (``make tile-scan-shift``, ``make engine-scan-shift``) list the length and polarity of every chain. Release 1.4's ECO put its two new flip-flops on two of the top's chains: ``u_token_feeder.decay_high`` on port 23, which grew from 633 to 634 flip-flops and now does not invert, and ``u_register_file.decay_error`` on port 27, which grew from 631 to 632 and now does not invert either. Every other chain is as in release 1.3, so test patterns of release 1.3 must be generated again for those two ports.
+Each tile has eight chains of 201 or 202 flip-flops, so the chains are 43 flip-flops on port 16, 631 to 634 on the others and 808 on port 31. The scan shift simulations (``make tile-scan-shift``, ``make engine-scan-shift``) list the length and polarity of every chain. In run E53, the layout of release 1.5, the chains on ports 5, 15, 26 and 31 do not invert and every other chain does. The chains are stitched again with every layout, so test patterns of release 1.4 must be generated again for every port.
 
 Power
 -----
@@ -208,14 +208,14 @@ The engine's grid has rails on M1 and M2, straps on M5, M6 (off the tiles) and M
 
 Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of 16 um on a 50 um grid for each rail, VSS at the engine's origin and VDD offset by (25, 25) um, including the bumps that overhang the south edge and the notch, which land on the strap ends under them. That gives 21 VDD bumps and 29 VSS bumps over the engine, and each bump feeds every M9 strap under its pad: 59 VDD feed points and 83 VSS feed points in all. If your bump map differs, analyse the drop again with your map.
 
-The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E41 measured 1.43% on VDD and 1.46% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
+The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E53 measured 1.48% on VDD and 1.56% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
 
 The engine's own drop includes its tiles. On the flat layout of release 1.2, with each tile's grid joined to the engine's at the engine's vias onto the tile's M6 straps, the drop is 1.571% on VDD and 1.492% on VSS from the same feed points (run F1), within the engine's 2%. A tile's share from those vias down to its cells is at most 0.333%, about four times the tile's own figure, because the tile's own analysis feeds its straps along their whole length. Both figures assume the feed points above. A bump map that feeds fewer M9 straps raises the engine's part, not the tiles'.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-At TT and the workload's activity (the testbench's workload, 2,600 ns), run E41 gives 106.5 mW for the engine, 277 nJ for the workload. Of that, 85.2 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 21.3 mW is in the engine's own cells: 2.8 mW in its clock tree, 9.2 mW in its registers and 9.2 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
+At TT and the workload's activity (the testbench's workload, 2,600 ns), run E53 gives 106.3 mW for the engine, 276 nJ for the workload. Of that, 85.2 mW is in its macros, the eight tiles and the 11 SRAMs, each SRAM counted at 2 mW as the specification sets. The other 21.1 mW is in the engine's own cells: 2.9 mW in its clock tree, 9.3 mW in its registers and 8.9 mW in its logic. Sign-off takes leakage at TT (1.4 mW of the total), and leakage at SS is about seven times as much.
 
 Estimates
 ---------

@@ -279,7 +279,7 @@ Resets
 
 A compute reset (``rst_n``) returns everything on ``clk`` to its reset state: registers, the channel counter, the carry states (all read as zero), the chunk buffers (empty), the pipeline and the result FIFO (empty). ``tok_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls, before the next edge, so no token or result beat is transferred at or after the edge where reset begins. Both stay low until the reset has been released through the synchronizer. A token beat can then be accepted in the first cycle in which ``tok_ready`` is high.
 
-A compute reset also drops ``cfg_ack`` at once and holds it low until the reset has been released through the synchronizer, so no access is acknowledged while the registers are in reset. An access is complete once a rising edge of ``cfg_clk`` has sampled ``cfg_ack`` high: the reset then sets the register to its reset value, and a read has returned the value from before the reset. The handshake sees the reset through a two-flop synchronizer on ``cfg_clk``. A request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls, or the fifth when the synchronizer's first stage settles late (simulation without timing always gives the fourth), waits and is carried out after the reset, on the registers' reset values, even if you had already seen ``cfg_ack`` high. ``cfg_ack`` then rises just after the fourth rising edge of ``cfg_clk`` that follows the first edge at which ``rst_n`` is high, or the fifth when a synchronizer's first stage settles late (simulation without timing always gives the fourth). Drop ``cfg_req`` at the first edge at which you see ``cfg_ack`` high, and an access that you have seen acknowledged is not repeated. With ``clk`` stopped, a request waits until ``clk`` runs, and ``cfg_ack`` then rises at most five ``cfg_clk`` cycles after the first rising edge of ``clk``.
+A compute reset also drops ``cfg_ack`` at once and holds it low until the reset has been released through the synchronizer, so no access is acknowledged while the registers are in reset. An access is complete once your master has sampled ``cfg_ack`` high at a rising edge of its ``cfg_clk``: the reset then sets the register to its reset value, and a read has returned the value from before the reset. The handshake sees the reset through a two-flop synchronizer on ``cfg_clk``. A request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls, or the fifth when the synchronizer's first stage settles late (simulation without timing always gives the fourth), waits and is carried out after the reset, on the registers' reset values, even if you had already seen ``cfg_ack`` high. ``cfg_ack`` then rises just after the fourth rising edge of ``cfg_clk`` that follows the first edge at which ``rst_n`` is high, or the fifth when a synchronizer's first stage settles late (simulation without timing always gives the fourth). Drop ``cfg_req`` at the first edge at which you see ``cfg_ack`` high, and an access that you have seen acknowledged is not repeated. With ``clk`` stopped, a request waits until ``clk`` runs, and ``cfg_ack`` then rises at most five ``cfg_clk`` cycles after the first rising edge of ``clk``.
 
 A configuration reset (``cfg_rst_n``) alone leaves the registers, the carry states and all traffic on ``clk`` as they are. It drops ``cfg_ack`` at once and holds it low, and abandons any request in progress. A write abandoned so is either done or not done, and reads of that register show which. After the reset ends, the next request completes normally, even if it is raised in the first ``cfg_clk`` cycle after the reset ends. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and a request raised before that edge is taken there. ``cfg_ack`` rises three ``cfg_clk`` cycles after the edge that takes a request at the earliest.
 

@@ -95,7 +95,7 @@ The flat analyses (``make flat-analyses``) build a flat layout of both levels' f
 Release 1.4's bench
 -------------------
 
-Release 1.4 keeps release 1.3's bench, which is locked, and patches a copy of it (``eco/tb.patch``), written from the interface's section on the decay range error by a writer who did not write the flag's RTL. The model gains the flag's rules once: a transferred beat with a decay above 1020 sets it, a write to STATUS with bit 2 set clears it, a compute reset clears it and a configuration reset does not. The bench feeds every transferred beat to the model and judges every STATUS read against it: set if the model had it set when ``cfg_req`` rose, either value if only beats between the rise of ``cfg_req`` and the rise of ``cfg_ack`` set it, and not yet set by beats after ``cfg_ack``. The list keeps its twelve runs, and three of them gain the flag's tests:
+Release 1.4 kept release 1.3's bench, which is locked, and patched a copy of it (``eco/tb.patch``), written from the interface's section on the decay range error by a writer who did not write the flag's RTL. The model gains the flag's rules once: a transferred beat with a decay above 1020 sets it, a write to STATUS with bit 2 set clears it, a compute reset clears it and a configuration reset does not. The bench feeds every transferred beat to the model and judges every STATUS read against it: set if the model had it set when ``cfg_req`` rose, either value if only beats between the rise of ``cfg_req`` and the rise of ``cfg_ack`` set it, and not yet set by beats after ``cfg_ack``. The list keeps its twelve runs, and three of them gain the flag's tests:
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Release 1.4 keeps release 1.3's bench, which is locked, and patches a copy of it
 
 Every other run checks bit 2 as 0 on its STATUS reads, and ``test=workload`` still prints ``FIGURE updates_per_cycle 32.000``. Under ``RTL_CHECKS`` (``make bench-own``) the bench also checks the flag's edges inside the RTL: set at n+2 after a beat at edge n, set winning over a clear at the same edge, zero in reset, and cleared only inside a clearing write. The twelve runs take about 0.75 s in Verilator against 0.6 s before. On release 1.3's RTL the patched bench fails ``test=registers``, ``test=extremes`` and ``test=handshake_sweep``.
 
-``make bench-cases`` on the ECO's build adds seven mutants of the flag's logic (``tests/cases/bench/decay_*.patch``), each of which its run must fail:
+``make bench-cases`` adds seven mutants of the flag's logic (``tests/cases/bench/decay_*.patch``), each of which its run must fail:
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,27 @@ Every other run checks bit 2 as 0 on its STATUS reads, and ``test=workload`` sti
      - ``STATUS bit 2 read 0 with a beat above the range taken at clk edge A-3``
 
 The last two passed every run of the first patched bench, because at the ports their beats fall between the rise of ``cfg_req`` and the rise of ``cfg_ack``, where the port-level rule accepts either outcome, and only the check under ``RTL_CHECKS`` caught them. The interface now gives the access edge, and the sweep at it catches both in the sign-off list. With timing, the synchronizer may take the fourth edge, so the sweep holds for simulation without timing only, which is how the sign-off command runs the bench on RTL and netlists. The sign-off draw of run E42 took no mutant in the flag's logic, and caught 30 of 30 and 20 of 20.
+
+Release 1.5's bench
+-------------------
+
+From release 1.5 the RTL holds the flag, and the bench that design.json names is the locked bench with ``bench/tb.patch`` applied to a copy in ``build/bench_src``, which make builds before any run. The patch holds release 1.4's flag tests and the tests of release 1.5's two repairs, written from the interface by a writer who did not write the RTL, and it takes none of the locked bench's checks away. The sign-off list keeps its twelve runs, and two of them gain the new tests, which also run alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added test
+   * - ``test=handshake_sweep`` (alone: ``test=reset_ack``)
+     - a register master whose ``cfg_clk`` arrives 60 ps after the engine's and which sees the engine's outputs 200 ps after their edge and 30 ps after ``rst_n``; a write of BLOCK_LEN = 9, a read of it and a write whose ``cfg_req`` is held through the reset, each with ``rst_n`` falling at offsets swept over the ``cfg_clk`` edges around the acknowledge and held 50 ns. The value read after the reset must agree with what the master saw: 64 after a write it saw acknowledged, 9 after one it did not see or still held, and the acknowledge of a request carried out after the reset comes at the fourth edge after the first that samples ``rst_n`` high
+   * - ``test=sequence`` (alone: ``test=stop_clear``)
+     - BLOCK_LEN 8 and one channel with nonzero states, a CONTROL write of 0x0002 at access edge A, and a block first offered at every edge from A-3 to A+3; then CONTROL = 1 and more blocks. ``tok_ready`` must be low at a block boundary from A+1 until enable returns, no block may start on an enable of 0, and the results must equal the model in which the clear stays pending for the first block after the restart
+
+On release 1.4's RTL ``test=handshake_sweep`` fails with ``the master never saw cfg_ack high before the reset, then BLOCK_LEN read 64, expected 9`` (at rst_n 15 ps after the edge after which the acknowledge rose), and ``test=sequence`` with ``tok_ready high at a block boundary at clk edge A+1, A the access edge of a write of CONTROL.enable 0``. Two bad designs in ``tests/cases/bench`` (``ack_from_reset_level``, which puts back release 1.4's register port, and ``enable_before_write``, which puts back its block start) are caught with the same lines by ``make bench-cases``. ``make bench-locked`` runs the locked bench unchanged with the twelve runs on the RTL. Eleven pass. ``test=extremes`` reads STATUS bits above 1 as 0 and sends decays above 1020, so release 1.4's bit 2 fails it there; that run passes only if every error it prints is such a read.
+
+The register port's first repair, whose ``cfg_ack`` came from a ``cfg_clk`` register that fell at the third edge after ``rst_n`` fell, failed the locked bench's ``test=handshake_sweep`` ("cfg_ack rose while a reset is asserted", "cfg_ack not low while a reset is asserted"), as the requirements ask that no port accept a transfer while the logic behind it is in reset. The second form keeps the locked rule and passes both benches. The skewed master's sweep is a simulation without timing with the delays written in the bench; no timed simulation of the netlist was run.
+
+The four-state reset simulation now also fails on an SRAM enable that is unknown once the compute reset has been released (``tests/cases/reset_x/sram_enable_unreset.patch``, run by ``make check-cases``), which release 1.4's wrappers let through.
 
 Surviving mutants and known weaknesses
 --------------------------------------

@@ -798,3 +798,135 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - 0
      - 61,069 um2, 26,718 cells
      - release-6.rst
+   * - E43
+     - ssm_engine
+     - 16b09c3 with the new RTL uncommitted
+     - global route failed after its repair: 469 slew faults, 676 buffers, incremental route abandoned and the full route overflowed (GRT-0232) at the spine's east end and the first channel's mouth
+     - -82.3 (first global route)
+     - -1,013
+     - -23.3
+     - 4,430 after the repair
+     - not run
+     - 61,069 um2, 25,661 cells
+     - engine-13.rst
+   * - E44
+     - ssm_engine
+     - not kept
+     - E43 without the decay comparisons, four threads, a diagnosis: global route failed the same way (604 slew faults, 786 buffers)
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E45
+     - ssm_engine
+     - not kept
+     - placement density 0.55, four threads: global route failed (786 slew faults, 979 buffers)
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E46
+     - ssm_engine
+     - not kept
+     - capture registers held between the SRAM read pins for global placement, four threads: global route failed (747 slew faults, 933 buffers)
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E47
+     - ssm_engine
+     - not kept
+     - slew repaired at placement with the routes' margin, four threads: the first repair's incremental route held, the second slew round's 518 buffers overflowed
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E48
+     - ssm_engine
+     - not kept
+     - E43's placement, global route repair without a slew margin, four threads: failed (1,084 buffers)
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E49
+     - ssm_engine
+     - not kept
+     - E47 without the second slew round, four threads: global route passed, detailed route clean, the routed ECO's first round left faults; stopped
+     - -74.7 (global route)
+     - -1,727
+     - -29.5 (global route)
+     - 0
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E50
+     - ssm_engine
+     - not kept
+     - E49 with setup sizing after the repair's routes, four threads: the sizing's incremental route overflowed
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E51
+     - ssm_engine
+     - not kept
+     - E49's changes at eight threads: global route failed (629 slew faults, 764 buffers)
+     - not reached
+     - not reached
+     - not reached
+     - overflowed
+     - not run
+     - 61,069 um2
+     - engine-13.rst
+   * - E52
+     - ssm_engine
+     - 0e84411
+     - written flags held in the first pair channel for global placement: global route 1,081 tracks over 115% at first, repair held; routed clean, routed ECO in five rounds; register port's first form; sign-off slack and electrical only
+     - +52.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - not run
+     - 61,069 um2, 26,977 cells
+     - engine-13.rst
+   * - E53
+     - ssm_engine
+     - e4468aa
+     - register port's second form: global route 1,878 tracks over at first, repair held; routed clean, routed ECO in nine rounds; whole sign-off passes the layout, timing and deck checks; flat timing with cross-level coupling -5.2 ps on one path
+     - +4.3 (sign-off), +4.0 flat, -5.2 flat with cross-level coupling
+     - 0
+     - +5.6 (sign-off), +8.3 flat
+     - 0
+     - 0
+     - 61,069 um2, 26,418 cells
+     - engine-13.rst
+   * - E54
+     - ssm_engine
+     - a79afb0
+     - E53 with the final stage's flavour swap on paths under 50 ps (4 cells); the layout of release 1.5
+     - +92.3 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - not run
+     - 61,069 um2, 26,418 cells
+     - engine-13.rst

@@ -2,35 +2,19 @@ name,figure,value
 ssm_engine,bench_steady_end_ns,2181.9
 ssm_engine,bench_steady_start_ns,421.9
 ssm_engine,bench_updates_per_cycle,32
-ssm_engine,cell_area_um2,4410.84
+ssm_engine,cell_area_um2,4373.49
 ssm_engine,core_area_um2,54273.8
 ssm_engine,die_area_um2,61069.1
-ssm_engine,excepted_endpoints,2336
+ssm_engine,excepted_endpoints,2340
 ssm_engine,exceptions,16
-ssm_engine,hold_slack_ns,0.00707
+ssm_engine,hold_slack_ns,0.005643
 ssm_engine,max_delays_ns,1.25
 ssm_engine,period_ns,1.25
-ssm_engine,power_mw,106.462
-ssm_engine,setup_slack_ns,0.122902
-ssm_engine,synth_cells,20790
-ssm_engine,timed_endpoints,42008
-ssm_engine,wire_length_um,657236
-ssm_engine_eco,bench_steady_end_ns,2181.9
-ssm_engine_eco,bench_steady_start_ns,421.9
-ssm_engine_eco,bench_updates_per_cycle,32
-ssm_engine_eco,cell_area_um2,4423.63
-ssm_engine_eco,core_area_um2,54273.8
-ssm_engine_eco,die_area_um2,61069.1
-ssm_engine_eco,excepted_endpoints,2344
-ssm_engine_eco,exceptions,16
-ssm_engine_eco,hold_slack_ns,0.00707
-ssm_engine_eco,max_delays_ns,1.25
-ssm_engine_eco,period_ns,1.25
-ssm_engine_eco,power_mw,106.52
-ssm_engine_eco,setup_slack_ns,0.125574
-ssm_engine_eco,synth_cells,20944
-ssm_engine_eco,timed_endpoints,42018
-ssm_engine_eco,wire_length_um,660345
+ssm_engine,power_mw,106.322
+ssm_engine,setup_slack_ns,0.092306
+ssm_engine,synth_cells,20903
+ssm_engine,timed_endpoints,42023
+ssm_engine,wire_length_um,645025
 ssm_tile,bench_steady_end_ns,2181.9
 ssm_tile,bench_steady_start_ns,421.9
 ssm_tile,bench_updates_per_cycle,32

@@ -210,7 +210,7 @@ Feed the mesh from bumps above the M9 straps. The drop analysis assumed bumps of
 
 The specification shares the 3% static drop of each rail between the levels: 1% inside each tile, 2% inside the engine including its tiles, and the rest for your grid and package. Run E53 measured 1.48% on VDD and 1.56% on VSS inside the engine, and run T10 0.077% on VDD and 0.068% on VSS inside a tile. Every SRAM counts 2 mW in that analysis.
 
-The engine's own drop includes its tiles. On the flat layout of release 1.2, with each tile's grid joined to the engine's at the engine's vias onto the tile's M6 straps, the drop is 1.571% on VDD and 1.492% on VSS from the same feed points (run F1), within the engine's 2%. A tile's share from those vias down to its cells is at most 0.333%, about four times the tile's own figure, because the tile's own analysis feeds its straps along their whole length. Both figures assume the feed points above. A bump map that feeds fewer M9 straps raises the engine's part, not the tiles'.
+The engine's own drop includes its tiles. On the flat layout of release 1.5, with each tile's grid joined to the engine's at the engine's vias onto the tile's M6 straps, the drop is 1.607% on VDD and 1.599% on VSS from the same feed points (run R7), within the engine's 2%. A tile's share from those vias down to its cells is at most 0.333%, about four times the tile's own figure, because the tile's own analysis feeds its straps along their whole length. Both figures assume the feed points above. A bump map that feeds fewer M9 straps raises the engine's part, not the tiles'.
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~

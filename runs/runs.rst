@@ -930,3 +930,25 @@ Each row is one layout run. Setup and hold are the worst slack at the slow and f
      - not run
      - 61,069 um2, 26,418 cells
      - engine-13.rst
+   * - R7
+     - ssm_tile
+     - 9828cca
+     - release 1.5: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS; layout byte for byte that of T10
+     - +34.8 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 2,654 um2
+     - release-7.rst
+   * - R7
+     - ssm_engine
+     - 9828cca
+     - release 1.5: clean clone, ``make signoff`` with ``--release``, exit 0, SIGNOFF PASS, every own check and flat analysis passes; layout byte for byte that of E54
+     - +92.3 (sign-off), +28.5 flat, +23.7 flat with cross-level coupling
+     - 0
+     - +5.6 (sign-off), +8.3 flat, +6.9 flat with cross-level coupling
+     - 0
+     - 0
+     - 61,069 um2, 26,418 cells
+     - release-7.rst

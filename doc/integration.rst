@@ -134,7 +134,7 @@ Keep-outs and blockages
 
 The engine's LEF obstructs its whole rectangle on M1 to M8 and on the well, gate, active and threshold implant layers, which its cells draw, and the notch on every layer, so you cannot route over the engine below M9: take your wires around it, or into the notch from its north and east sides. M9 holds nothing but the supply pins, the straps of both rails, so the LEF obstructs M9 and Pad in the notch only and gives the straps shape by shape. Your bumps can therefore sit on Pad above the straps (see Power), and the engine needs no ring of yours. Note that a bump that overhangs the notch still meets the notch's Pad obstruction. Inside the engine every macro and tile keeps a halo of 1.08 um free of cells, and rows narrower than 14 um are removed, so the engine's own placement needs nothing from you at its edges. Abut the discretization block against the notch's two inner edges; the token pins lie on the lower one.
 
-Inside the engine the top level routes its own signals over the tiles on M6 and M7, between the tiles' M6 supply straps and above their M5 wires. Neither level's sign-off sees the coupling between those wires, so the engine's flat analyses time it and bound its glitches on the flat layout (run F1): with that coupling counted twice for setup and not at all for hold, flat setup is +25.9 ps at SS and flat hold +3.8 ps at FF, and the largest glitch bound is 7.4% of VDD against a bar of 24%. Your own wires cannot reach the tiles, since the engine's LEF closes M1 to M8 over its whole rectangle, and M9 above it holds only the supply straps. A wire of yours on Pad above the engine couples only to those straps.
+Inside the engine the top level routes its own signals over the tiles on M6 and M7, between the tiles' M6 supply straps and above their M5 wires. Neither level's sign-off sees the coupling between those wires, so the engine's flat analyses time it and bound its glitches on the flat layout (run R7, release 1.5): with that coupling counted twice for setup and not at all for hold, flat setup is +23.7 ps at SS and flat hold +6.9 ps at FF, and the largest glitch bound is 7.0% of VDD against a bar of 24%. Your own wires cannot reach the tiles, since the engine's LEF closes M1 to M8 over its whole rectangle, and M9 above it holds only the supply straps. A wire of yours on Pad above the engine couples only to those straps.
 
 Clocks and resets
 -----------------

@@ -154,11 +154,12 @@ Back-pressure
 
 With ``res_ready`` held high and BLOCK_LEN of 9 or more, the engine accepts one beat every cycle without a break, across pass and block boundaries.
 
-Three cases take longer, and all are part of the specification:
+Four cases take longer, and all are part of the specification:
 
 * At BLOCK_LEN 8 the final states of a pass are written back in the cycle in which the pass after next would read its own, and that read waits one cycle. ``tok_ready`` can then be low for one cycle at the first beat of each block, so a stream of such blocks gives 16 beats in 17 cycles.
 * A block that takes a pending clear starts its buffer reads only after every earlier block has saved its states (see Carry states and clear). Its reads can start up to 10 cycles later than for another block, and ``tok_ready`` can be low for up to 10 cycles after that block's last beat.
 * After BLOCK_LEN decreases, the first block of the new length writes its pass 2 only once the last block of the old length has been read, so ``tok_ready`` can be low once for the old BLOCK_LEN less the new cycles.
+* After BLOCK_LEN increases by exactly 8, the first block of the new length would start its buffer reads in the cycle of the last carry write of the old length, and its reads wait one cycle. ``tok_ready`` can then be low once for one cycle, at the first beat of the block after it.
 
 After a gap in the stream, with ``res_ready`` high and BLOCK_LEN of 9 or more, a beat waits at most one cycle for ``tok_ready``, where the gap moves a pass start onto a carry write.
 
@@ -279,7 +280,7 @@ Resets
 
 A compute reset (``rst_n``) returns everything on ``clk`` to its reset state: registers, the channel counter, the carry states (all read as zero), the chunk buffers (empty), the pipeline and the result FIFO (empty). ``tok_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls, before the next edge, so no token or result beat is transferred at or after the edge where reset begins. Both stay low until the reset has been released through the synchronizer. A token beat can then be accepted in the first cycle in which ``tok_ready`` is high.
 
-A compute reset also drops ``cfg_ack`` at once and holds it low until the reset has been released through the synchronizer, so no access is acknowledged while the registers are in reset. An access is complete once your master has sampled ``cfg_ack`` high at a rising edge of its ``cfg_clk``: the reset then sets the register to its reset value, and a read has returned the value from before the reset. The handshake sees the reset through a two-flop synchronizer on ``cfg_clk``. A request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls, or the fifth when the synchronizer's first stage settles late (simulation without timing always gives the fourth), waits and is carried out after the reset, on the registers' reset values, even if you had already seen ``cfg_ack`` high. ``cfg_ack`` then rises just after the fourth rising edge of ``cfg_clk`` that follows the first edge at which ``rst_n`` is high, or the fifth when a synchronizer's first stage settles late (simulation without timing always gives the fourth). Drop ``cfg_req`` at the first edge at which you see ``cfg_ack`` high, and an access that you have seen acknowledged is not repeated. With ``clk`` stopped, a request waits until ``clk`` runs, and ``cfg_ack`` then rises at most five ``cfg_clk`` cycles after the first rising edge of ``clk``.
+A compute reset also drops ``cfg_ack`` at once and holds it low until the reset has been released through the synchronizer, so no access is acknowledged while the registers are in reset. An access is complete once your master has sampled ``cfg_ack`` high at a rising edge of its ``cfg_clk``: the reset then sets the register to its reset value, and a read has returned the value from before the reset. The handshake sees the reset through a two-flop synchronizer on ``cfg_clk``. A request whose ``cfg_req`` is still high at the fourth rising edge of ``cfg_clk`` after ``rst_n`` falls, or the fifth when the synchronizer's first stage settles late (simulation without timing always gives the fourth), waits and is carried out after the reset, on the registers' reset values, even if you had already seen ``cfg_ack`` high. ``cfg_ack`` then rises just after the fourth rising edge of ``cfg_clk`` that follows the first edge at which ``rst_n`` is high, or the fifth when a synchronizer's first stage settles late (simulation without timing always gives the fourth). Drop ``cfg_req`` at the first edge at which you see ``cfg_ack`` high, and an access that you have seen acknowledged is not repeated. With ``clk`` stopped, a request waits until ``clk`` runs, and ``cfg_ack`` then rises at most nine ``cfg_clk`` cycles after the first rising edge of ``clk`` (six and a quarter in simulation without timing), since the previous access's request and acknowledge may first have to fall across both clocks.
 
 A configuration reset (``cfg_rst_n``) alone leaves the registers, the carry states and all traffic on ``clk`` as they are. It drops ``cfg_ack`` at once and holds it low, and abandons any request in progress. A write abandoned so is either done or not done, and reads of that register show which. After the reset ends, the next request completes normally, even if it is raised in the first ``cfg_clk`` cycle after the reset ends. The register port first samples ``cfg_req`` at the third rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, and a request raised before that edge is taken there. ``cfg_ack`` rises three ``cfg_clk`` cycles after the edge that takes a request at the earliest.
 
